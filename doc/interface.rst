@@ -683,11 +683,16 @@ each domain's reset into the other and the handshake that clears the FIFOs.
        the configuration unit with its memory read and response
      - ``CONTROL``, counts, counter memories, log, everything in the tiles
 
-The core domain is out of reset from the fourth rising edge of ``core_clk``
-after ``core_rst_n`` rises (the fifth if the rise falls in the setup window of
-the first). A beat with ``bond_valid`` high at that edge is the first one
-taken. Earlier beats are ignored, and so is every beat in flight at an edge
-where the core domain is in reset: none of them reaches ``l2_valid``.
+The core domain's synchronized reset is registered once more before it
+reaches the tiles and the top's core registers, so every core register sees it
+at the same edge. The core domain is in reset from the second rising edge of
+``core_clk`` after ``core_rst_n`` falls. It is out of reset from the fourth
+rising edge after ``core_rst_n`` rises (the fifth if the rise falls in the
+setup window of the first). A beat with ``bond_valid`` high at that edge is
+the first one taken. Beats taken before an edge where the core domain is in
+reset and not yet on ``l2_valid`` are lost, and so are beats offered while it
+is in reset. The cycle that ends with the first edge out of reset is cycle 0
+of the count that places the reserved read cycles.
 
 The link takes requests again when both domains are out of reset and the
 FIFO clear has ended: ``mgmt_req_ready`` rises no later than 16
