@@ -90,8 +90,8 @@ reference model gives the exact result for every input.
 Tile ``rs_tile``
 ----------------
 
-Ports
-~~~~~
+Tile ports
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +258,8 @@ four transfers from the first.
 Top level ``vbus_decoder``
 --------------------------
 
-Ports
-~~~~~
+Top ports
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was given, with the requirements, to reviewers who had no part in
+it. They worked concrete cases through it step by step and reported only the
+faults that they could show. Each finding below was checked, and the plan now
+carries the fix.
+
+Runs named ``test=...`` are runs of the tile bench (``rs_tile``) or of the
+top bench (``vbus_decoder``). Rows covered by the full flow are open until its
+first pass.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A clean codeword has four zero syndromes, so both locator choices give
+       (0, 0, 0). All 36 positions are then roots, 36 never equals degree 0,
+       and every clean codeword was flagged uncorrectable and logged.
+     - high
+     - Degree 0 uses the locator (1, 0, 0), which has no root. A clean
+       codeword writes no event.
+     - the decoder model's error-class tests, ``rs_tile`` ``test=classes``,
+       ``vbus_decoder`` ``test=clean``
+   * - DR-2
+     - Under a steady clustered fault every tile sends one event a cycle.
+       Each update read its macro in every cycle and events win the read
+       port, so a management counter read never finished, the responses
+       behind it stalled and ``mgmt_req_ready`` stayed low.
+     - high
+     - An update of the word held in the bypass needs no read. One read cycle
+       in 16, counted from reset, belongs to the configuration unit, so a
+       read is served within 16 cycles. A read of the bypassed word returns
+       the bypass value.
+     - ``vbus_decoder`` ``test=fault_reads``
+   * - DR-3
+     - ``core_rst_n`` alone set the request FIFO's read pointer to 0 while its
+       write pointer stayed at 6, so six old requests ran again after the
+       release. ``mgmt_rst_n`` alone replayed old responses the same way.
+     - high
+     - Either reset clears both sides of both FIFOs. The link takes nothing
+       and offers no response until both domains are out of reset, and every
+       request lost to a reset gets a lost response.
+     - ``vbus_decoder`` ``test=reset_core``, ``test=reset_mgmt``,
+       ``test=reset_both``, ``test=after_reset``
+   * - DR-4
+     - Nothing wrote the counter macros before use. From an all-ones start
+       every count was saturated, so the netlist simulation and the first
+       counter check failed, and silicon would report garbage after power-up.
+     - high
+     - Each update unit keeps 36 word-written flags, cleared by the core
+       reset and by a counter clear, and a word not written since reads as
+       0. There is no clearing walk, which would drop events after every
+       reset.
+     - ``signoff`` gatesim from random and all-ones starts,
+       ``vbus_decoder`` ``test=after_reset``
+   * - DR-5
+     - The configuration and status registers and the bypass tag sat behind
+       clock gates enabled only by their write strobe. During a synchronous
+       reset the gate stayed closed, and the reset never took effect.
+     - high
+     - A gated group that holds reset registers has the synchronized reset
+       ORed into its enable. The plan lists the gated groups.
+     - the four-state Icarus script, ``rs_tile`` ``test=reset``,
+       ``vbus_decoder`` ``test=reset_core``, ``test=reset_mgmt``
+   * - DR-6
+     - The plan's own estimates (T2 at 450 ps, T5 at 650 ps) miss
+       requirement 4 by 50 ps, and T2 cannot get deeper.
+     - high
+     - Every stage is budgeted at 450 to 600 ps at SS after placement. T4 and
+       T5 are pulled in by logic design, sizing and SLVT under a 580 ps
+       register-to-register constraint that only the tile flow reads. The
+       sign-off SDC stays at 1.0 ns.
+     - the stage-balance script, on the placed trial tile and on the final
+       run
+   * - DR-7
+     - A die 110 um tall left 15 um for the north band, which had to carry
+       8 x 66 event wires (97% of the M4 and M6 tracks). The 1,152 wires of
+       the south band took 94% of M4 and M6.
+     - high
+     - The event port carries one corrected symbol per 16-bit transfer, so
+       the north band needs about 152 wires. The south band is budgeted on
+       M2, M4 and M6 at about 55 um, and the top is about 1,030 x 122 um.
+     - the top's global route and its congestion map (full flow), the
+       floorplan script in CI
+   * - DR-8
+     - An uncorrectable record needs S0 to S3 at T5, but only S0 and S1 were
+       carried past T3, so the record could not be formed.
+     - medium
+     - All four syndromes travel to T5. Their extra sinks count toward
+       requirement 5.
+     - ``vbus_decoder`` ``test=log``, the sink-pin script
+   * - DR-9
+     - Events were dropped inside the tile and no port said so, so the top's
+       dropped and corrected counts went wrong exactly when drops occurred.
+     - medium
+     - The tile has ``event_dropped`` and ``out_corrected`` ports, and the top
+       counts corrected, uncorrectable and dropped codewords from them.
+     - ``rs_tile`` ``test=backpressure``, ``vbus_decoder`` ``test=overflow``
+   * - DR-10
+     - A 64-bond cluster that starts inside a lane spans nine lanes and gives
+       one codeword two symbol errors on every beat. The plan's claims of at
+       most one symbol for 64 bonds and one update a cycle did not hold.
+     - medium
+     - The specification states 57 bonds at any alignment or 64 aligned to a
+       lane, and gives the drop rate of the unaligned case.
+     - ``vbus_decoder`` ``test=unaligned``
+   * - DR-11
+     - With 32 mW of macros at the west end (about 3 to 4 W/mm2) and power
+       sources at a 40 um pitch, the top's drop comes to 3 to 4%, above its
+       share of 2.0% and the 3% total.
+     - medium
+     - Power bonds are modeled on a 20 um grid for each rail, and the limit
+       is split as 0.5% in the tile and 2.5% at the top.
+     - ``signoff`` ir at both levels (full flow)
+   * - DR-12
+     - 3,300 um2 of cells in a core of 100 x 50 um is 66%, not 62%.
+     - medium
+     - The tile core is about 104 x 52 um, re-derived after the first
+       synthesis, and the row length, band lengths and pin pitches follow.
+     - the floorplan and utilization script in CI
+
+Second reading
+--------------
+
+A second reading of the plan found five more faults, mostly where the two
+clock domains meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - A management reset cleared the management domain and the FIFOs but
+       left the configuration unit working on a request. After the release
+       its response entered the empty FIFO and answered a request that the
+       fabric no longer had outstanding.
+     - high
+     - The carried management reset aborts the request in progress, with its
+       memory read and response.
+     - ``vbus_decoder`` ``test=reset_mgmt``
+   * - SR-2
+     - Each domain's reset was asserted asynchronously into live logic of the
+       other domain. A FIFO pointer could then clear at the edge at which the
+       other side wrote, and registers there changed in the middle of a
+       transfer.
+     - high
+     - A carried reset passes three flops in the receiving clock. Both sides
+       stop their FIFO ports before either pointer clears, and each reset
+       stays low for at least 32 ns.
+     - ``vbus_decoder`` ``test=reset_core``, ``test=reset_mgmt``,
+       ``test=reset_both``, ``signoff`` crossings
+   * - SR-3
+     - A core reset cleared the response path while a response word was
+       offered. The word was withdrawn, which only a management reset may
+       do, and a packet of several words was cut.
+     - high
+     - Responses are held whole in the management domain before they are
+       offered, and only the management reset clears them.
+     - ``vbus_decoder`` ``test=reset_core``
+   * - SR-4
+     - After a counter clear the bypass still held the last word written.
+       The next update of that lane took its old value from the bypass, so
+       the count went on from before the clear.
+     - medium
+     - A clear empties the bypass and marks every word unwritten. An update
+       written at the clear's edge is lost.
+     - ``vbus_decoder`` ``test=clear``, the model's bypass tests
+   * - SR-5
+     - The port budgets counted from the clock pin and left out the insertion
+       delay. The port registers switch that much later, so the block met
+       budgets that the chip would miss.
+     - high
+     - Budgets count from the mean clock arrival at the port registers. The
+       plan gives a per-corner insertion delay budget for integration, and
+       the boundary registers sit on short early branches.
+     - ``signoff`` clocks and sdc at the full pass, not yet run

@@ -1,0 +1,453 @@
+Plan
+====
+
+``vbus_decoder`` sits between one hybrid-bonded vertical-bus port and the L2
+fabric. Each core clock a 2,304-bit beat enters at the south edge, feeder
+registers capture it, and a routing band under the tile row sorts its 288
+byte lanes into eight RS(36,32) codewords. Each codeword goes to one of eight
+identical ``rs_tile`` blocks, which correct up to two symbol errors and send
+2,048 data bits north to the L2 fabric, six cycles after the beat arrived.
+Events of corrected and uncorrectable codewords leave each tile on a narrow
+port and run west to the update units, the counter macros and the event log,
+where the management link reads them.
+
+The block is built in ASAP7 at two levels: the tile, hardened once and placed
+eight times, and the top. About 216,000 cells are placed, 25,000 in each tile
+and 16,000 in the top's own logic, with nine SRAM macros. The modes are
+``func`` and ``shift``, with both clocks at 10 ns in ``shift``. Ports,
+registers and timing seen from outside are fixed by the interface
+specification, and this note gives the design behind them.
+
+Decoding
+--------
+
+We solve the key equation in closed form for up to two errors, so every
+codeword follows the same path through the same stages. The locator is never
+normalized, which leaves one division, the inverse of lambda1, in the
+magnitude unit. It is computed once per codeword and used at all 36
+positions through e\ :sub:`i` = A alpha\ :sup:`i` + B. The same form serves
+degrees 1 and 2. The formulas and the degree rules are in the interface
+specification, section Decoding.
+
+The degree-0 locator is (1, 0, 0). When every syndrome is zero, both the
+degree-2 and the degree-1 choices give (0, 0, 0), for which all 36 positions
+are roots. Thirty-six roots never match degree 0, so a clean codeword would be
+flagged uncorrectable and logged. (1, 0, 0) has no root, the count matches,
+and a clean codeword writes no event.
+
+The inverse of 0 is taken as 0, and its value never reaches a corrected word.
+With lambda1 = 0 a degree-2 locator has exactly one root (squaring is a
+bijection in GF(2\ :sup:`8`)) and a degree-1 locator has none, so the root
+count misses the degree and the codeword is uncorrectable.
+
+Lane mapping and data order
+---------------------------
+
+Lane L carries symbol L / 8 of codeword L mod 8, and the output is in data
+order (the interface specification, section Code and lane mapping). Tile k
+therefore takes every eighth lane across the whole bus, so its 36 symbols come
+from bond pins spread over the full row, and the sorting happens in the south
+band. Data byte d of codeword k leaves above tile k, so the ``l2_`` ports
+stand straight above the tiles' output pins and nothing is reordered north of
+the tiles.
+
+Tile pipeline
+-------------
+
+Stages are counted from the tile input register. The delays are first
+estimates at SS (0.63 V, 100 C), to be replaced by placed figures.
+
+=====  =====================================  ===========================  ===
+stage  logic                                  registers at its end         ps
+=====  =====================================  ===========================  ===
+T1     tile input port                        input, 288 bits and valid
+T2     syndrome trees over all 288 bits       S0 to S3, cloned             450
+T3     four GF products, sums, degree         lambda0 to lambda2           500
+       classification                         (cloned), degree, S0 to S3
+T4     36 root evaluators, root count,        roots, match flag, inverse,  550
+       inverse of lambda1, lambda0 S0 and     two products, S0 to S3
+       lambda0 S1
+T5     A and B, 36 magnitudes gated by the    output (256 data bits,       650
+       roots, correction XOR                  flags, valid), event
+                                              staging
+T6     event formatting                       event queue entry
+=====  =====================================  ===========================  ===
+
+The 256 data bits wait in a delay line of three stages (768 flops) from the
+input register to the correction XOR. Check bytes are not delayed. All four
+syndromes travel to T5 because an uncorrectable record carries them.
+
+Stage budget
+~~~~~~~~~~~~
+
+Requirement 4 asks that the worst register-to-register path of every decoder
+stage (T2 to T5, the delay line aside) lies within 150 ps of the tile's worst
+path at SS. The estimates above spread over 200 ps, from 450 ps at T2 to
+650 ps at T5. T2 cannot get deeper. A syndrome bit is the XOR of up to about
+144 input bits, seven or eight levels of two-input XOR, and the T3 products
+need whole syndromes, so no T3 logic can move forward into T2. T2 therefore
+sets the floor, and the budget is 450 to 600 ps for every stage at SS after
+placement (600 - 450 = 150 ps).
+
+T4 and T5 are brought under 600 ps by their logic design, by sizing and by
+SLVT. To drive that, the tile flow sets a register-to-register constraint of
+580 ps, which keeps 20 ps for growth from placement to routing. The constraint
+is read only by the flow's optimization steps. The sign-off SDC stays at the
+specification's 1.0 ns, so a stage at 600 ps still has 370 ps of setup slack
+after the 30 ps uncertainty. T1 is a port capture and T6 the queue write, and
+neither is a decoder stage.
+
+Latency
+~~~~~~~
+
+A beat at the bond pins in cycle n is taken by the feeders at E\ :sub:`n`
+and by the tile input register at E\ :sub:`n+1`. The T2 to T5 registers take
+it at E\ :sub:`n+2` to E\ :sub:`n+5`, and the T5 output register drives
+``l2_`` directly, so the fabric takes the beat at E\ :sub:`n+6`. That is six
+cycles against the limit of 14, for every beat, since no stage ever stalls.
+The queue write at T6 is off the data path.
+
+Cloned fan-out registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requirement 5 allows at most 24 sink pins, counted through buffers, on any
+syndrome or locator-coefficient register. A multiplication by the constant
+alpha\ :sup:`-i` is an 8 x 8 bit matrix with about half its entries set, so a
+bit of lambda1 or lambda2 reaches about four XOR inputs at each of the 36
+positions, 144 in all. 144 / 24 = 6, so six copies is the floor.
+
+==============  ===============================================  ==============
+register        sink pins per bit, unsplit                       planned copies
+==============  ===============================================  ==============
+lambda1         about 160 (root search and inverse)              8
+lambda2         about 144                                        8
+lambda0         about 52 (36 positions and two products)         3
+S0 to S3 at T2  18 to 23 (two multipliers, square, zero test,    2
+                pipeline copy)
+==============  ===============================================  ==============
+
+The copies are written in the RTL and kept through synthesis. Each locator
+copy serves a group of neighbouring positions, and the groups and copy counts
+are set from the placed timing of the trial run.
+
+Event queue
+-----------
+
+Each tile queues the events of corrected and uncorrectable codewords in
+entries of 64 bits, enough for two corrected symbols (position and magnitude
+each) or a record of four syndromes and the 29-bit beat index. The depth moves
+the tile's size more than any other choice. We plan 16 entries and accept 8 to
+24. The depth is set after the first synthesis to bring the tile nearest
+25,000 cells, and the interface specification follows it.
+
+The figures below are estimates until then, and the first synthesis figures
+go here.
+
+- 16 x 64 = 1,024 flops, about 370 um2 or 11% of the tile's cells.
+- A step of eight entries moves about 185 um2, plus the head selection.
+- Drained at one transfer a cycle, 16 entries absorb a burst of about 32
+  two-symbol codewords (one entry in, half an entry out each cycle), or about
+  21 uncorrectable ones, before a drop. A longer overload drops events at
+  the rate that the interface specification gives in section Event rates.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+3,300 um2 of cells at 62% need 5,320 um2 of core. At 2:1 that is
+103 x 52 um, and we take 104 x 52 um (5,408 um2), to be re-derived from the
+first synthesis. The fixed registers alone are about 2,700 scan flops (input
+register 289, delay line 768, output register 259, queue 1,024, and about 350
+fan-out copies and travelling syndromes). At 0.36 um2 each they take 970 um2,
+29% of the cells.
+
+Placement follows the data flow from south to north. The input register
+fills the south rows. The delay line and the 36 position evaluators form lane
+columns across the width in symbol order, symbol 0 at the west, about 2.9 um a
+column. The syndrome reduction and the key-equation logic sit in the middle,
+and the output register and the queue fill the north rows. Because the output
+is in data order, byte d leaves above the column of symbol d + 4.
+
+===============================================  ==============================
+tile pins                                        side
+===============================================  ==============================
+``cw_data``, ``cw_valid``                        south, 289 pins at 0.36 um
+``core_clk``                                     middle of the south edge
+``out_data``, ``out_valid``,                     north
+``out_uncorrectable``, ``reset_n``, ``cfg_*``
+``event_*``, ``out_corrected``                   north, west half
+``scan_en``, ``scan_in``                         west
+``scan_out``                                     east
+===============================================  ==============================
+
+Top
+~~~
+
+The tiles stand in one row, tile 0 at the west, with plain 10 um channels.
+The row is 8 x 104 + 7 x 10 = 902 um. Over a tile the top has no horizontal
+layer (the tile uses M6, M7 runs vertically, M8 carries power), so every
+horizontal top wire runs in a band.
+
+- South band, about 55 um. It holds the feeders, 2,305 flops in rows along
+  the south edge, each below its own bond pin, and the deinterleave wires.
+  Half of all symbols cross the middle of the die, 72 lanes each way, so
+  2 x 72 x 8 = 1,152 wires cross there. M2, M4 and M6 give about
+  1,530 + 1,150 + 860 tracks in 55 um, and about 2,300 of them are usable
+  after straps and the feeder rows' own wiring, so the middle is about half
+  full. M2 takes the shorter lanes. The band is resized from the global-route
+  congestion map.
+- North band, about 10 um. It carries the event ports west, 8 x 19 wires
+  (valid, 16 data, ready, dropped) at the west end, about 170 with the status
+  flags, and the configuration fan-out east. M4 and M6 give about 360 tracks.
+- West end, about 128 um wide with its channel. The nine macros stand in
+  three columns: three regfiles, three regfiles, then two regfiles and the
+  log. The columns are 3 x 33.6 = 100.8 um and 2 x 33.6 + 42 = 109.2 um tall
+  in a core about 117 um high. Each column is mirrored so that its pins face
+  east into the logic strip beside it, which holds the update units of its
+  macros. The log writer, the configuration unit and the management link's
+  ``core_clk`` side sit east of the macros, and the ``mgmt_clk`` logic
+  nearest the west edge, where the link enters.
+
+The outline is about (128 + 902) x (55 + 52 + 10 + 5 margin) = 1,030 x 122 um.
+
+================================  ============================================
+top ports                         side
+================================  ============================================
+``bond_*``                        south, lane 0 at the west, under the tile row
+``l2_*``                          north, codeword k above tile k
+``core_clk``                      middle of the south edge
+``mgmt_*``, ``core_rst_n``        west
+``scan_*``, ``test_mode``         west
+================================  ============================================
+
+The longest deinterleave wire runs from lane 280 near the east end to tile 0,
+about 780 um, so the feeder-to-tile path takes most of the cycle. The tile's
+own port budgets are derived from this floorplan and kept in its own
+configuration, and they leave ``cw_data`` a short path to the input register
+in the south rows.
+
+Routing layers
+--------------
+
+=====  ========  =======================================================
+level  signal    power
+=====  ========  =======================================================
+tile   M1 to M6  M1 and M2 rails, M5 and M6 straps, pins on M6
+top    M1 to M7  M8 and M9 mesh, joined to the tile pins by stacked vias
+=====  ========  =======================================================
+
+Clocks
+------
+
+The ``core_clk`` tree starts at the middle of the south edge and runs along
+the south band. It feeds the feeder rows and each tile's clock pin, where it
+allows for the tile's own insertion delay, and ends at the west end. The
+macros' clock pins are joined to the register tree after it is built, on the
+branch of the update units, so that they arrive with the registers that they
+exchange data with. ``mgmt_clk`` has a small tree of its own at the west end.
+
+Port budgets count from the mean clock arrival at the port registers (the
+feeders, the tile output registers behind ``l2_``, and the management link's
+port registers). The chip-level clock is therefore balanced to the block's
+mean insertion delay at those registers, and integration must know that
+figure at each corner. Until the clock tree is built we give an estimate:
+
+======  ==================================================
+corner  ``core_clk`` insertion delay at the port registers
+======  ==================================================
+SS      about 300 ps (estimate)
+FF      about 150 ps (estimate)
+======  ==================================================
+
+The first routed run replaces them, and gives the ``mgmt_clk`` figures too.
+The bond and L2 boundary registers sit on short early branches. A short
+branch has little delay to vary, so the arrivals stay close to their mean at
+every corner, as the sign-off clock check requires, and the SS to FF
+difference that integration must absorb stays small.
+
+Resets
+------
+
+Registers that have a reset use a synchronous one, because ASAP7 has no scan
+flop with an asynchronous reset. Each domain has its own two-flop synchronizer
+with asynchronous assertion, and only the synchronizers see the raw pins.
+``test_mode`` bypasses them. The core domain's synchronized reset is
+registered once more, and that register is copied per tile and per top group
+to hold its fan-out within one cycle. Data-path registers have no reset.
+
+Requests and responses cross between the domains whole, in two asynchronous
+FIFOs (Gray pointers, two-flop synchronizers behind a wrapper). Each domain's
+reset is carried into the other domain through three flops in the receiving
+clock, so it asserts there synchronously, never into live logic. It drives the
+FIFO clear handshake. Both sides stop their FIFO ports before
+either pointer clears, so no word is written against a cleared pointer. The
+carried management reset also aborts the request in progress in the
+configuration unit, with its memory read and response.
+
+Responses are held whole in the management domain before they are offered,
+and only the management reset clears them. A core reset therefore never
+withdraws an offered response or cuts a packet, and the lost responses follow
+whatever was held.
+
+The minimum reset length comes from the longest chain that must finish while
+the pin is still low. We keep no internal reset extension.
+
+=============================================  ===============  ===============
+step                                           ``mgmt_rst_n``   ``core_rst_n``
+                                               alone            alone
+=============================================  ===============  ===============
+own domain in reset                            4 ns (2 edges)   2 ns (2 edges)
+carried across, three flops and phase          4 ns (4 edges)   8 ns (4 edges)
+other side stops its ports, clears pointers    2 ns (2 edges)   4 ns (2 edges)
+acknowledge back, three flops and phase        8 ns (4 edges)   4 ns (4 edges)
+own pointers clear                             2 ns (1 edge)    1 ns (1 edge)
+total                                          20 ns            19 ns
+=============================================  ===============  ===============
+
+Both resets together overlap and take no longer than the longer chain. We set
+the minimum at 32 ns, 16 ``mgmt_clk`` cycles, which leaves 12 ns of margin.
+
+Clock gating
+------------
+
+Clock gates are ASAP7 ICG cells behind a wrapper, with ``scan_en`` as the
+test enable. A synchronous reset needs a clock edge, so a group that holds
+reset registers has the domain's synchronized reset ORed into its enable.
+
+=======================================  =======================  ============
+group                                    enable                   holds resets
+=======================================  =======================  ============
+data delay line                          stage valid              no
+event queue entries                      queue write              no
+counter bypass (value, position, valid)  bypass load or clear     yes
+configuration registers                  register write           yes
+=======================================  =======================  ============
+
+Power
+-----
+
+Static IR drop is limited to 3% per rail, split as 0.5% in the tile and 2.5%
+at the top, since the two drops add. The top is fed from power bonds on M9,
+modeled as source points on a 20 um grid for each rail.
+
+The west end is the hot spot. Its macros alone draw 32 mW
+(8 x 3.5 mW for the regfiles and 4 mW for the log, both estimates) in about
+75 x 120 um, near 3.6 W/mm2, or about 46 mA at 0.7 V. A 20 um grid puts about
+22 sources of each rail over that area, about 2 mA each, where a 40 um grid
+would give about 6 at 8 mA. The drop from spreading falls roughly with the
+square of the pitch. The design review record gives 3 to 4% for a 40 um grid,
+so we expect about 1% at 20 um, an estimate until the sign-off IR analysis.
+
+Threshold voltages
+------------------
+
+LVT is the base library. SLVT goes only where timing needs it, mainly T4 and
+T5 and the longest deinterleave repeaters, and stays at most 35% of the cells
+at each level to hold the die's leakage budget.
+
+Scan
+----
+
+The design has full scan, with chains per clock domain and the nine scan
+ports that the interface specification lists. Shift runs at 100 MHz on both
+clocks. Each tile has four chains, entering on its west edge and leaving on
+its east edge, so chain c steps across each 10 um channel into chain c of the
+next tile. The top's ``core_clk`` flops form four more chains and its
+``mgmt_clk`` flops one. With about 2,900 flops a tile (an estimate), the
+tile chains are about 8 x 725 = 5,800 flops long and load in 58 us.
+
+No chain ends on the first stage of a synchronizer. That stage must feed only
+its next flop, and the last flop of a chain also drives a scan output.
+
+Memories
+--------
+
+================  =======================  =====  ============  ==============
+use               macro                    count  size (um)     place
+================  =======================  =====  ============  ==============
+counter words     ``fakeregfile_128x64``,  8      8.36 x 33.6   west end,
+(36 of 128 used)  1R1W                                          pins east
+event log         ``fakeram_256x64``,      1      16.72 x 42.0  west end,
+(256 records)     single port                                   third column
+================  =======================  =====  ============  ==============
+
+Both macros have typical views only, so they carry a 10% timing derate, and
+every figure that rests on them (macro paths, the west end's power and IR
+drop) is an estimate. The regfile's shipped Verilog model has single-port
+pins, unlike its LEF and Liberty, so the project writes its own model.
+
+Verification
+------------
+
+A Python reference model is bit-exact for the decoder and models the event
+path, the counters and the log cycle by cycle. It writes the vectors that the
+benches read from tests/cases/. The self-checking benches run under Verilator
+for the tile and for the top, and every run compares the outputs with the
+model. The tile bench ``rs_tile_tb`` has these runs:
+
+================  ============================================================
+run               checks
+================  ============================================================
+``classes``       every error class against the model, clean words included
+``backpressure``  ``event_ready`` patterns, a full queue and its drops
+``reset``         reset in mid-traffic and the first codeword after it
+``correct_off``   ``cfg_correct_en`` = 0 passes the data, with the same flags
+                  and events
+``sustained``     a codeword every cycle at constant latency
+================  ============================================================
+
+The top bench ``vbus_decoder_tb`` has these:
+
+================  ============================================================
+run               checks
+================  ============================================================
+``workload``      sustained traffic with clustered faults, random error classes
+                  and management reads. It prints ``FIGURE beats_per_cycle``,
+                  ``latency_cycles`` and ``latency_spread_cycles`` and gives
+                  the activity for power.
+``clean``         error-free traffic gives no flag and no event
+``fault_reads``   counter reads during a steady clustered fault, each answered
+                  within 16 cycles
+``reset_core``    the core reset alone at 32 ns, in mid-traffic, from a random
+                  start and in each cycle of a transfer between clocks
+``reset_mgmt``    the same for the management reset
+``reset_both``    both resets together
+``after_reset``   an access in the first cycle after each reset ends
+``log``           log records, round-robin order, ``held`` and ``lost``
+``overflow``      full queues, dropped events and the status counts
+``unaligned``     a 64-bond cluster that starts inside a lane, with its drop
+                  rate
+``clear``         clears of the counters, the log and the status counts against
+                  updates
+``regs``          the register map and bad requests
+================  ============================================================
+
+``signoff`` covers the benches on RTL and netlists, coverage, mutants,
+equivalence, crossings, timing, layout and IR drop. Project scripts cover the
+rest:
+
+- stage balance of T2 to T5 at SS from the final run (requirement 4)
+- sink pins of the syndrome and locator registers (requirement 5)
+- SLVT share at each level
+- scan flush through all nine chains in ``shift``
+- a four-state Icarus run in which no control output is unknown after reset
+- flat timing of the top with all eight tiles
+- floorplan and scan targets (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers), run in CI on the placed design
+
+CI runs ``signoff run --only lock,design,bench``, the tile flow through global
+placement, ``signoff run --early`` on each level, and the floorplan and scan
+script. The full rebuild with every check runs outside CI.
+
+Risks
+-----
+
+- The south band. If it overflows at global route it grows, and the die grows
+  with it.
+- The syndrome trees and the locator broadcast across the tile's width at 62%
+  utilization, and with them the stage balance once placed delays are known.
+- ``event_ready`` of tile 7 is decided at the west end and crosses about
+  900 um of the north band in the same cycle, so it has the tightest budget
+  at the top.
