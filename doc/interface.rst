@@ -206,10 +206,10 @@ first codeword after reset has index 0. It wraps at 2\ :sup:`29`.
 Event queue
 ~~~~~~~~~~~
 
-Each tile has an event queue of 16 entries. A codeword that was corrected or
+Each tile has an event queue of 24 entries. A codeword that was corrected or
 found uncorrectable writes one entry. A codeword with degree 0 writes none.
 
-At E\ :sub:`t+5` the entry is written unless the queue holds 16 entries at the
+At E\ :sub:`t+5` the entry is written unless the queue holds 24 entries at the
 start of cycle t + 5. A transfer that frees an entry at that same edge does not
 make room for it. A codeword that finds the queue full is dropped,
 ``event_dropped`` is high in cycle t + 6, and the codeword is still counted by

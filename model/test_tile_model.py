@@ -5,7 +5,7 @@ import pytest
 import rs_code
 from tile_model import TileModel, corrected_transfers, record_transfers
 
-QUEUE_DEPTH = 16
+QUEUE_DEPTH = 24
 
 
 @pytest.fixture

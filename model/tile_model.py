@@ -3,7 +3,7 @@ from dataclasses import dataclass
 
 import rs_code
 
-QUEUE_DEPTH = 16
+QUEUE_DEPTH = 24
 PIPELINE_STAGES = 4
 BEAT_INDEX_BITS = 29
 LAST_TRANSFER = 1 << 14
