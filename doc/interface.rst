@@ -152,7 +152,8 @@ Tile ports
    * - ``event_dropped``
      - out
      - 1
-     - one-cycle pulse: an event was dropped because the queue was full
+     - high for one cycle for each codeword whose event was dropped because
+       the queue was full, so drops in a row keep it high
    * - ``scan_en``
      - in
      - 1
@@ -480,8 +481,10 @@ about 15 of every 32 of its events are written. Once its queue is full, about
 then hold only the updates of the written events. The other seven tiles drop
 nothing.
 
-Uncorrectable codewords on all tiles in every cycle give two records a cycle,
-against one log write a cycle, so records wait, queues fill and events drop.
+Uncorrectable codewords on all tiles in every cycle offer more records than
+the one log write a cycle. A tile hands over at most one record in five
+cycles (four transfers and the grant), so eight busy tiles offer about 1.6
+records a cycle. Records wait, queues fill and events drop.
 
 Management link
 ~~~~~~~~~~~~~~~
