@@ -684,7 +684,9 @@ each domain's reset into the other and the handshake that clears the FIFOs.
    * - ``mgmt_rst_n``
      - the management domain, both FIFOs, the request being carried out in
        the configuration unit with its memory read and response
-     - ``CONTROL``, counts, counter memories, log, everything in the tiles
+     - ``CONTROL``, counts, counter memories, log, everything in the tiles.
+       A request that the configuration unit takes up in the three core
+       cycles before the carried reset arrives may still take effect
 
 The core domain's synchronized reset is registered once more before it
 reaches the tiles and the top's core registers, so every core register sees it
@@ -700,7 +702,9 @@ of the count that places the reserved read cycles.
 The link takes requests again when both domains are out of reset and the
 FIFO clear has ended: ``mgmt_req_ready`` rises no later than 16
 ``mgmt_clk`` cycles after the later release. While either domain is in reset
-``mgmt_req_ready`` is low. ``mgmt_rsp_valid`` is low while the management
+``mgmt_req_ready`` is low, and after ``core_rst_n`` falls it is low from the
+second ``mgmt_clk`` edge on. A request taken before that gets a lost
+response. ``mgmt_rsp_valid`` is low while the management
 domain is in reset. A core reset alone does not touch a response that is
 already offered or held, so the fabric always gets whole packets. Lost
 responses follow it, one per outstanding request, before any newer response.
