@@ -40,7 +40,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/vbus_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": ["rs_tile", "fakeregfile_128x64", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/vbus_decoder/config.mk", "sdc": ["constraints/vbus_decoder_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
