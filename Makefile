@@ -1,0 +1,156 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := tile-place
+
+# Yosys's abc can hang with a long TMPDIR.
+export TMPDIR := /tmp
+
+# TILE FLOW SETTINGS
+TILE_WORK := build/rs_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/rs_tile/base
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/rs_tile/base
+TILE_VIEWS := $(TILE_WORK)/views
+TILE_PLACED := $(TILE_RESULTS)/3_place.odb
+
+# The platform sets DONT_USE_CELLS with '=', so the list is given on the command line.
+# DFFHQx4 is the only flop with Q and has no scan twin. RVT cells are loaded
+# only for the port driver of the constraints.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+# ORFS runs serially in the project root, whatever jobs the caller gave.
+# Synthesis maps to LVT alone, and repair brings in SLVT only where timing
+# needs it, which keeps the SLVT share low.
+TILE_ORFS_BASE := env -u MAKEFLAGS -u MFLAGS make --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/rs_tile/config.mk \
+	WORK_HOME=$(CURDIR)/$(TILE_WORK) \
+	NUM_CORES=4
+TILE_ORFS := $(TILE_ORFS_BASE) DONT_USE_CELLS='$(TILE_DONT_USE)'
+TILE_ORFS_SYNTH := $(TILE_ORFS_BASE) DONT_USE_CELLS='$(TILE_DONT_USE) *_ASAP7_75t_SL'
+
+TILE_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+
+# Liberty for the project's own sessions, one corner each, and the wire model.
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+asap7_libs = $(foreach vt,LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+TILE_SESSION_SS := LIBS="$(call asap7_libs,SS)" RC_TCL=flow/rs_tile/setup.tcl
+TILE_SESSION_FF := LIBS="$(call asap7_libs,FF)" RC_TCL=flow/rs_tile/setup.tcl
+
+# STAGE KEYS
+# A stage is rerun when the hash of its inputs differs from the one kept beside
+# its results. Dates mean nothing here, because the checkout is laid anew while
+# build/ is kept.
+hash_of = $(shell cat $(sort $(wildcard $(1))) /dev/null | sha256sum | cut -c1-32)
+text_hash = $(shell echo '$(subst ',,$(1))' | sha256sum | cut -c1-32)
+
+TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rs_tile.json"))["files"]))' 2>/dev/null)
+TILE_TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null)
+
+TILE_SYNTH_KEY := $(call text_hash,$(call hash_of,$(TILE_RTL) designs/rs_tile.json flow/rs_tile/config.mk flow/rs_tile/synth.tcl flow/rs_tile/scan.tcl flow/lib/scan.tcl flow/lib/rtl_flops.tcl flow/lib/count_flops.tcl constraints/rs_tile_func.sdc constraints/rs_tile_flow.sdc) $(TILE_ORFS_SYNTH) $(TILE_ORFS) $(TILE_TOOLS))
+TILE_FLOORPLAN_KEY := $(call text_hash,$(TILE_SYNTH_KEY) $(call hash_of,flow/lib/pins.tcl flow/rs_tile/setup.tcl flow/rs_tile/floorplan.tcl flow/rs_tile/pdn.tcl))
+TILE_PLACE_KEY := $(call text_hash,$(TILE_FLOORPLAN_KEY) $(call hash_of,flow/rs_tile/eco.tcl))
+TILE_VIEWS_KEY := $(call text_hash,$(TILE_PLACE_KEY) $(call hash_of,flow/lib/views.tcl))
+
+# Runs command $(3) for stage $(1) unless key $(2) matches, in which case
+# the stage's results $(4) get a fresh date in their own order.
+define tile_stage
+	@mkdir -p $(TILE_WORK)
+	@if [ "$$(cat $(TILE_WORK)/$(1).key 2>/dev/null)" = "$(2)" ] && ls $(4) >/dev/null 2>&1; then \
+	  echo "$(1): inputs unchanged, results kept"; \
+	  for file in $(4); do touch $$file; sleep 0.01; done; \
+	else \
+	  rm -f $(TILE_WORK)/$(1).key; \
+	  if $(3); then echo "$(2)" > $(TILE_WORK)/$(1).key; else exit 1; fi; \
+	fi
+endef
+
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-check tile-targets tile-clean
+
+# SYNTHESIS
+# Plain flops become scan flops in the synthesized database, so the core is
+# sized on the scan netlist. Synthesis must keep every register of the RTL,
+# the clones among them.
+TILE_SYNTH_RUN = $(TILE_ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth && \
+	ODB=$(TILE_RESULTS)/1_synth.odb FLOW_LIB=flow/lib $(TILE_OPENROAD) flow/rs_tile/scan.tcl && \
+	$(TILE_SESSION_SS) DESIGN_JSON=designs/rs_tile.json OUT=$(TILE_WORK)/rtl_flops.txt yosys -q -c flow/lib/rtl_flops.tcl && \
+	ODB=$(TILE_RESULTS)/1_synth.odb OUT=$(TILE_WORK)/synth_flops.txt $(TILE_OPENROAD) flow/lib/count_flops.tcl && \
+	echo "flops: RTL $$(cat $(TILE_WORK)/rtl_flops.txt), synthesis $$(cat $(TILE_WORK)/synth_flops.txt)" && \
+	cmp -s $(TILE_WORK)/rtl_flops.txt $(TILE_WORK)/synth_flops.txt
+
+tile-synth:
+	$(call tile_stage,synth,$(TILE_SYNTH_KEY),$(TILE_SYNTH_RUN),\
+	  $(TILE_RESULTS)/1_1_yosys_canonicalize.rtlil $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_RESULTS)/1_synth.odb $(TILE_RESULTS)/1_synth.sdc $(TILE_WORK)/rtl_flops.txt $(TILE_WORK)/synth_flops.txt)
+
+# FLOORPLAN
+tile-floorplan: tile-synth
+	$(call tile_stage,floorplan,$(TILE_FLOORPLAN_KEY),$(TILE_ORFS) do-floorplan,\
+	  $(TILE_RESULTS)/2_1_floorplan.odb $(TILE_RESULTS)/2_1_floorplan.sdc $(TILE_RESULTS)/2_2_floorplan_macro.odb $(TILE_RESULTS)/2_3_floorplan_tapcell.odb $(TILE_RESULTS)/2_4_floorplan_pdn.odb $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc)
+
+# PLACEMENT
+tile-place: tile-floorplan
+	$(call tile_stage,place,$(TILE_PLACE_KEY),$(TILE_ORFS) do-place,\
+	  $(TILE_RESULTS)/3_1_place_gp_skip_io.odb $(TILE_RESULTS)/3_2_place_iop.odb $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/3_4_place_resized.odb $(TILE_RESULTS)/3_5_place_dp.odb $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc)
+	@$(TILE_SESSION_SS) ODB=$(TILE_PLACED) SDC=constraints/rs_tile_func.sdc FLOW_SDC=constraints/rs_tile_flow.sdc \
+	  OUT=$(TILE_REPORTS)/3_timing.rpt $(TILE_OPENROAD) flow/lib/report.tcl > $(TILE_REPORTS)/3_timing.log
+	@grep -E '^(utilization|slvt|setup|hold|flow)' $(TILE_REPORTS)/3_timing.rpt
+
+# VIEWS
+# write_timing_model counts an input's driving cell into every arc, so the
+# views read the constraints without it. With several corners in one session
+# the fast view would get the slow clock-to-output.
+TILE_VIEWS_RUN = mkdir -p $(TILE_VIEWS) && \
+	grep -v '^set_driving_cell' constraints/rs_tile_func.sdc > $(TILE_VIEWS)/rs_tile_views.sdc && \
+	$(TILE_SESSION_SS) CORNER=ss ODB=$(TILE_PLACED) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
+	  $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ss.log && \
+	$(TILE_SESSION_FF) CORNER=ff ODB=$(TILE_PLACED) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
+	  $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ff.log
+
+tile-views: tile-place
+	$(call tile_stage,views,$(TILE_VIEWS_KEY),$(TILE_VIEWS_RUN),\
+	  $(TILE_VIEWS)/rs_tile_views.sdc $(TILE_VIEWS)/rs_tile_ss.lib $(TILE_VIEWS)/rs_tile_ff.lib $(TILE_VIEWS)/rs_tile.lef)
+
+# PROJECT CHECKS
+tile-check: tile-place
+	scripts/check_floorplan rs_tile
+
+tile-targets: tile-place
+	$(TILE_SESSION_SS) ODB=$(TILE_PLACED) SDC=constraints/rs_tile_func.sdc $(TILE_OPENROAD) scripts/stage_balance.tcl
+	$(TILE_SESSION_SS) ODB=$(TILE_PLACED) $(TILE_OPENROAD) scripts/sink_pins.tcl
+	ODB=$(TILE_PLACED) $(TILE_OPENROAD) scripts/vt_share.tcl
+
+tile-clean:
+	rm -rf $(TILE_WORK)
+
+# TOP LEVEL
+-include flow/vbus_decoder/rules.mk
+
+TOP_SYNTH_NETLIST ?= build/vbus_decoder/results/asap7/vbus_decoder/base/1_2_yosys.v
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the target fails at the end if any of them failed.
+CI_STEPS := ci-bench-tile ci-bench-top ci-model-tests ci-model-cases ci-tile-early ci-tile-floorplan ci-top-early
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	$(MAKE) -k -j4 --output-sync=target $(CI_STEPS)
+
+ci-bench-tile:
+	signoff run signoff/rs_tile.toml --only lock,design,bench
+
+ci-bench-top:
+	signoff run signoff/vbus_decoder.toml --only lock,design,bench
+
+ci-model-tests:
+	python3 -m pytest -q model
+
+ci-model-cases:
+	python3 model/gen_cases.py --check
+
+ci-tile-early: tile-place
+	signoff run signoff/rs_tile.toml --early $(TILE_PLACED)
+
+ci-tile-floorplan: tile-place
+	scripts/check_floorplan rs_tile
+
+ci-top-early: top-synth
+	signoff run signoff/vbus_decoder.toml --early $(TOP_SYNTH_NETLIST)
