@@ -49,7 +49,11 @@ TILE_TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null)
 TILE_SYNTH_KEY := $(call text_hash,$(call hash_of,$(TILE_RTL) designs/rs_tile.json flow/rs_tile/config.mk flow/rs_tile/synth.tcl flow/rs_tile/scan.tcl flow/lib/scan.tcl flow/lib/rtl_flops.tcl flow/lib/count_flops.tcl constraints/rs_tile_func.sdc constraints/rs_tile_flow.sdc) $(TILE_ORFS_SYNTH) $(TILE_ORFS) $(TILE_TOOLS))
 TILE_FLOORPLAN_KEY := $(call text_hash,$(TILE_SYNTH_KEY) $(call hash_of,flow/lib/pins.tcl flow/rs_tile/setup.tcl flow/rs_tile/floorplan.tcl flow/rs_tile/pdn.tcl))
 TILE_PLACE_KEY := $(call text_hash,$(TILE_FLOORPLAN_KEY) $(call hash_of,flow/rs_tile/eco.tcl))
-TILE_VIEWS_KEY := $(call text_hash,$(TILE_PLACE_KEY) $(call hash_of,flow/lib/views.tcl))
+TILE_CTS_KEY := $(call text_hash,$(TILE_PLACE_KEY) $(call hash_of,flow/lib/stitch.tcl flow/rs_tile/stitch.tcl flow/rs_tile/clock.tcl))
+TILE_GRT_KEY := $(call text_hash,grt $(TILE_CTS_KEY))
+TILE_ROUTE_KEY := $(call text_hash,route $(TILE_GRT_KEY))
+TILE_FINAL_KEY := $(call text_hash,final $(TILE_ROUTE_KEY))
+TILE_VIEWS_KEY := $(call text_hash,$(TILE_FINAL_KEY) $(call hash_of,flow/lib/views.tcl))
 
 # Runs command $(3) for stage $(1) unless key $(2) matches, in which case
 # the stage's results $(4) get a fresh date in their own order.
@@ -64,7 +68,7 @@ define tile_stage
 	fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-check tile-targets tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-scan tile-signoff tile-pictures tile-check tile-targets tile-clean
 
 # SYNTHESIS
 # Plain flops become scan flops in the synthesized database, so the core is
@@ -94,24 +98,77 @@ tile-place: tile-floorplan
 	  OUT=$(TILE_REPORTS)/3_timing.rpt $(TILE_OPENROAD) flow/lib/report.tcl > $(TILE_REPORTS)/3_timing.log
 	@grep -E '^(utilization|slvt|setup|hold|flow)' $(TILE_REPORTS)/3_timing.rpt
 
+# Timing of a saved database at both corners, one session each.
+tile_report = $(TILE_SESSION_SS) ODB=$(1) SDC=constraints/rs_tile_func.sdc CLOCK_TREE=1 $(2) \
+	  OUT=$(TILE_REPORTS)/$(3)_timing_ss.rpt $(TILE_OPENROAD) flow/lib/report.tcl > $(TILE_REPORTS)/$(3)_timing_ss.log && \
+	$(TILE_SESSION_FF) ODB=$(1) SDC=constraints/rs_tile_func.sdc CLOCK_TREE=1 $(2) \
+	  OUT=$(TILE_REPORTS)/$(3)_timing_ff.rpt $(TILE_OPENROAD) flow/lib/report.tcl > $(TILE_REPORTS)/$(3)_timing_ff.log && \
+	grep -H -E '^(setup|hold|utilization)' $(TILE_REPORTS)/$(3)_timing_ss.rpt $(TILE_REPORTS)/$(3)_timing_ff.rpt
+
+# CLOCK TREE
+# The chains are stitched before the tree and the repair follows it, both in
+# the step's hooks.
+TILE_CTS := $(TILE_RESULTS)/4_cts.odb
+
+tile-cts: tile-place
+	$(call tile_stage,cts,$(TILE_CTS_KEY),$(TILE_ORFS) do-cts,\
+	  $(TILE_RESULTS)/4_1_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_CTS))
+	@grep -E 'FLW-0925|RSZ-00(32|33)|RSZ-0038' $(TILE_WORK)/logs/asap7/rs_tile/base/4_1_cts.log || true
+	@$(call tile_report,$(TILE_CTS),,4)
+
+# ROUTING
+# Global routing stops at any overflow left after its congestion iterations,
+# and detailed routing starts only from a global route without one.
+TILE_GRT := $(TILE_RESULTS)/5_1_grt.odb
+TILE_ROUTED := $(TILE_RESULTS)/5_route.odb
+
+tile-grt: tile-cts
+	$(call tile_stage,grt,$(TILE_GRT_KEY),$(TILE_ORFS) do-5_1_grt,\
+	  $(TILE_RESULTS)/route.guide $(TILE_RESULTS)/5_1_grt.sdc $(TILE_GRT))
+	@grep -E 'Total +[0-9]' $(TILE_WORK)/logs/asap7/rs_tile/base/5_1_grt.log | tail -1
+	@$(call tile_report,$(TILE_GRT),,5_1)
+
+tile-route: tile-grt
+	$(call tile_stage,route,$(TILE_ROUTE_KEY),$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+	  $(TILE_RESULTS)/5_2_route.odb $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_RESULTS)/5_route.sdc $(TILE_ROUTED))
+
+# FINISHING
+TILE_FINAL := $(TILE_RESULTS)/6_final.odb
+
+tile-final: tile-route
+	$(call tile_stage,final,$(TILE_FINAL_KEY),$(TILE_ORFS) do-finish do-gds,\
+	  $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_final.sdc $(TILE_FINAL) $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.gds)
+	@$(call tile_report,$(TILE_FINAL),RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,6)
+
 # VIEWS
 # write_timing_model counts an input's driving cell into every arc, so the
 # views read the constraints without it. With several corners in one session
 # the fast view would get the slow clock-to-output.
 TILE_VIEWS_RUN = mkdir -p $(TILE_VIEWS) && \
 	grep -v '^set_driving_cell' constraints/rs_tile_func.sdc > $(TILE_VIEWS)/rs_tile_views.sdc && \
-	$(TILE_SESSION_SS) CORNER=ss ODB=$(TILE_PLACED) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
-	  $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ss.log && \
-	$(TILE_SESSION_FF) CORNER=ff ODB=$(TILE_PLACED) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
-	  $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ff.log
+	$(TILE_SESSION_SS) CORNER=ss ODB=$(TILE_FINAL) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ss.log && \
+	$(TILE_SESSION_FF) CORNER=ff ODB=$(TILE_FINAL) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ff.log
 
-tile-views: tile-place
+tile-views: tile-final
 	$(call tile_stage,views,$(TILE_VIEWS_KEY),$(TILE_VIEWS_RUN),\
 	  $(TILE_VIEWS)/rs_tile_views.sdc $(TILE_VIEWS)/rs_tile_ss.lib $(TILE_VIEWS)/rs_tile_ff.lib $(TILE_VIEWS)/rs_tile.lef)
 
 # PROJECT CHECKS
 tile-check: tile-place
 	scripts/check_floorplan rs_tile
+
+tile-scan: tile-final
+	scripts/scan_flush $(TILE_RESULTS)/6_final.v
+
+tile-signoff: tile-final tile-scan
+	signoff run signoff/rs_tile.toml -j 4
+
+tile-pictures: tile-final
+	mkdir -p $(TILE_WORK)/pictures
+	ODB=$(TILE_PLACED) OUT=$(TILE_WORK)/pictures/tile_placed.png xvfb-run -a openroad -gui -no_init -no_splash -exit flow/lib/picture.tcl
+	ODB=$(TILE_FINAL) OUT=$(TILE_WORK)/pictures/tile_routed.png xvfb-run -a openroad -gui -no_init -no_splash -exit flow/lib/picture.tcl
 
 tile-targets: tile-place
 	$(TILE_SESSION_SS) ODB=$(TILE_PLACED) SDC=constraints/rs_tile_func.sdc $(TILE_OPENROAD) scripts/stage_balance.tcl
@@ -123,6 +180,7 @@ tile-clean:
 
 # TOP LEVEL
 -include flow/vbus_decoder/rules.mk
+include flow/lib/xcheck.mk
 
 TOP_SYNTH_NETLIST ?= build/vbus_decoder/results/asap7/vbus_decoder/base/1_2_yosys.v
 
