@@ -1,0 +1,120 @@
+# TOP FLOW SETTINGS
+TOP_WORK := build/vbus_decoder
+TOP_RESULTS := $(TOP_WORK)/results/asap7/vbus_decoder/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/vbus_decoder/base
+TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED := $(TOP_RESULTS)/3_place.odb
+TOP_TILE_VIEWS := build/rs_tile/views
+
+# The platform sets DONT_USE_CELLS with '=', so the list is given on the command
+# line. DFFHQx4 has no scan twin, and the RVT cells are read only for the port
+# driver of the constraints.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+TOP_ORFS := env -u MAKEFLAGS -u MFLAGS make --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/vbus_decoder/config.mk \
+	WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+	TILE_VIEWS=$(CURDIR)/$(TOP_TILE_VIEWS) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+
+# Liberty for the top's own sessions at SS: cells, the port driver, the
+# memories and the tile's view.
+TOP_ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+top_cell_libs = $(foreach vt,LVT SLVT,$(wildcard $(TOP_ASAP7_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+	$(TOP_ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+TOP_LIBS_SS := $(call top_cell_libs,SS) \
+	$(TOP_ASAP7_LIB)/fakeregfile_128x64.lib $(TOP_ASAP7_LIB)/fakeram_256x64.lib \
+	$(TOP_TILE_VIEWS)/rs_tile_ss.lib
+
+# The tile flow writes its views at SS and FF. Sign-off also times and powers
+# the top at TT, so the top writes the tile's TT view itself, with the tile's
+# own script, database, constraints and wire model.
+TOP_TILE_PLACED := build/rs_tile/results/asap7/rs_tile/base/3_place.odb
+TOP_TILE_TYPICAL := $(TOP_WORK)/tile_views/rs_tile_tt.lib
+
+# STAGE KEYS
+# As for the tile, a stage is rerun when the hash of its inputs differs from
+# the one kept beside its results, whatever the dates say. The tile's views
+# are inputs of every stage.
+top_hash = $(shell cat $(sort $(wildcard $(1))) /dev/null | sha256sum | cut -c1-32)
+top_text_hash = $(shell echo '$(subst ',,$(1))' | sha256sum | cut -c1-32)
+
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vbus_decoder.json"))["files"]))' 2>/dev/null)
+TOP_TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null)
+
+TOP_SYNTH_KEY := $(call top_text_hash,$(call top_hash,$(TOP_RTL) designs/vbus_decoder.json flow/vbus_decoder/config.mk flow/vbus_decoder/synth.tcl flow/vbus_decoder/scan.tcl flow/lib/scan.tcl constraints/vbus_decoder_func.sdc $(TOP_TILE_VIEWS)/rs_tile.lef $(TOP_TILE_VIEWS)/rs_tile_*.lib) $(TOP_ORFS) $(TOP_TOOLS))
+TOP_FLOORPLAN_KEY := $(call top_text_hash,$(TOP_SYNTH_KEY) $(call top_hash,flow/vbus_decoder/setup.tcl flow/vbus_decoder/pins.tcl flow/vbus_decoder/macros.tcl flow/vbus_decoder/floorplan.tcl flow/vbus_decoder/pdn.tcl))
+TOP_TILE_TYPICAL_KEY := $(call top_text_hash,$(call top_hash,$(TOP_TILE_PLACED) $(TOP_TILE_VIEWS)/rs_tile_views.sdc flow/lib/views.tcl flow/rs_tile/setup.tcl) $(TOP_TOOLS))
+TOP_PLACE_KEY := $(call top_text_hash,$(TOP_FLOORPLAN_KEY) $(call top_hash,flow/vbus_decoder/parasitics.tcl flow/vbus_decoder/eco.tcl))
+
+# Runs command $(3) for stage $(1) unless key $(2) matches, in which case the
+# stage's results $(4) get a fresh date in their own order.
+define top_stage
+	@mkdir -p $(TOP_WORK)
+	@if [ "$$(cat $(TOP_WORK)/$(1).key 2>/dev/null)" = "$(2)" ] && ls $(4) >/dev/null 2>&1; then \
+	  echo "top $(1): inputs unchanged, results kept"; \
+	  for file in $(4); do touch $$file; sleep 0.01; done; \
+	else \
+	  rm -f $(TOP_WORK)/$(1).key; \
+	  if $(3); then echo "$(2)" > $(TOP_WORK)/$(1).key; else exit 1; fi; \
+	fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-views-check top-tile-typical top-clean
+
+top-views-check:
+	@test -f $(TOP_TILE_VIEWS)/rs_tile.lef -a -f $(TOP_TILE_VIEWS)/rs_tile_ss.lib -a -f $(TOP_TILE_VIEWS)/rs_tile_ff.lib || \
+	  { echo "The top's floorplan needs the tile's views in $(TOP_TILE_VIEWS): run make tile-views."; exit 1; }
+
+# SYNTHESIS
+# The tiles are black boxes. Before their views exist only the netlist is
+# written, which is all that the early check needs. With the views, the
+# database follows, and its plain flops become scan flops there.
+ifneq ($(wildcard $(TOP_TILE_VIEWS)/rs_tile.lef),)
+TOP_SYNTH_RUN = $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	ODB=$(TOP_RESULTS)/1_synth.odb FLOW_LIB=flow/lib $(TOP_OPENROAD) flow/vbus_decoder/scan.tcl
+TOP_SYNTH_RESULTS = $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
+	$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
+else
+TOP_SYNTH_RUN = $(TOP_ORFS) do-yosys-canonicalize do-yosys
+TOP_SYNTH_RESULTS = $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+endif
+
+top-synth:
+	$(call top_stage,synth,$(TOP_SYNTH_KEY),$(TOP_SYNTH_RUN),$(TOP_SYNTH_RESULTS))
+
+# FLOORPLAN
+top-floorplan: top-views-check top-synth
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_KEY),$(TOP_ORFS) do-floorplan,\
+	  $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_1_floorplan.sdc $(TOP_RESULTS)/2_2_floorplan_macro.odb $(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_RESULTS)/2_4_floorplan_pdn.odb $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc)
+
+# PLACEMENT
+# Timing at SS and the south band's congestion at global route are reported
+# from the placed database.
+top-place: top-floorplan
+	$(call top_stage,place,$(TOP_PLACE_KEY),$(TOP_ORFS) do-place,\
+	  $(TOP_RESULTS)/3_1_place_gp_skip_io.odb $(TOP_RESULTS)/3_2_place_iop.odb $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/3_4_place_resized.odb $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc)
+	@LIBS="$(TOP_LIBS_SS)" ODB=$(TOP_PLACED) SDC=constraints/vbus_decoder_func.sdc RC_TCL=flow/vbus_decoder/parasitics.tcl \
+	  OUT=$(TOP_REPORTS)/3_timing.rpt $(TOP_OPENROAD) flow/lib/report.tcl > $(TOP_REPORTS)/3_timing.log
+	@LIBS="$(TOP_LIBS_SS)" ODB=$(TOP_PLACED) SDC=constraints/vbus_decoder_func.sdc RC_TCL=flow/vbus_decoder/parasitics.tcl \
+	  OUT=$(TOP_REPORTS)/3_feeder.rpt $(TOP_OPENROAD) flow/vbus_decoder/feeder_timing.tcl > $(TOP_REPORTS)/3_feeder.log
+	@rm -f $(TOP_REPORTS)/3_congestion.rpt
+	@ODB=$(TOP_PLACED) OUT=$(TOP_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -gui -log $(TOP_REPORTS)/3_congestion.log flow/vbus_decoder/congestion.tcl > /dev/null
+	@test -s $(TOP_REPORTS)/3_congestion.rpt || { echo "The congestion report failed: see $(TOP_REPORTS)/3_congestion.log"; exit 1; }
+	@grep -E '^(setup|hold|utilization|feeder|south_band|overflow)' $(TOP_REPORTS)/3_timing.rpt $(TOP_REPORTS)/3_feeder.rpt $(TOP_REPORTS)/3_congestion.rpt
+
+# TILE VIEW AT TT
+top-tile-typical: top-views-check
+	$(call top_stage,tile_typical,$(TOP_TILE_TYPICAL_KEY),\
+	  mkdir -p $(TOP_WORK)/tile_views && \
+	  LIBS="$(call top_cell_libs,TT)" RC_TCL=flow/rs_tile/setup.tcl CORNER=tt ODB=$(TOP_TILE_PLACED) \
+	    SDC=$(TOP_TILE_VIEWS)/rs_tile_views.sdc OUT=$(TOP_WORK)/tile_views \
+	    $(TOP_OPENROAD) flow/lib/views.tcl > $(TOP_WORK)/tile_views/views_tt.log,\
+	  $(TOP_TILE_TYPICAL))
+
+top-clean:
+	rm -rf $(TOP_WORK)
