@@ -193,10 +193,10 @@ ci:
 	$(MAKE) -k -j4 --output-sync=target $(CI_STEPS)
 
 ci-bench-tile:
-	signoff run signoff/rs_tile.toml --only lock,design,bench
+	signoff run signoff/rs_tile.toml --only lock,design,bench,coverage,mutants -j 2
 
 ci-bench-top:
-	signoff run signoff/vbus_decoder.toml --only lock,design,bench
+	signoff run signoff/vbus_decoder.toml --only lock,design,bench,coverage,mutants -j 3
 
 ci-model-tests:
 	python3 -m pytest -q model
