@@ -163,7 +163,7 @@ clock domains meet.
        stop their FIFO ports before either pointer clears, and each reset
        stays low for at least 32 ns.
      - ``vbus_decoder`` ``test=reset_core``, ``test=reset_mgmt``,
-       ``test=reset_both``, ``signoff`` crossings
+       ``test=reset_both``, ``signoff`` crossings (passed on the placed top)
    * - SR-3
      - A core reset cleared the response path while a response word was
        offered. The word was withdrawn, which only a management reset may
@@ -181,11 +181,15 @@ clock domains meet.
        written at the clear's edge is lost.
      - ``vbus_decoder`` ``test=clear``, the model's bypass tests
    * - SR-5
-     - The port budgets counted from the clock pin and left out the insertion
-       delay. The port registers switch that much later, so the block met
-       budgets that the chip would miss.
+     - Port delays set against the clock pin leave out the insertion delay.
+       With about 300 ps of latency at SS, each of the 2,304 bond inputs
+       would need about 300 ps of hold delay (some 23,000 delay cells), and
+       the L2 outputs would keep about 170 ps after the launch.
      - high
-     - Budgets count from the mean clock arrival at the port registers. The
-       plan gives a per-corner insertion delay budget for integration, and
-       the boundary registers sit on short early branches.
-     - ``signoff`` clocks and sdc at the full pass, not yet run
+     - Budgets count from the mean clock arrival at the port registers
+       (``at_mean_arrival`` in every SDC), so the chip's clock is balanced to
+       the block's mean insertion delay at its ports. The plan gives a
+       per-corner insertion delay budget for integration. Short early
+       branches for the boundary registers are planned with the clock tree.
+     - ``signoff --early`` sdc on both levels (passes); ``signoff`` clocks
+       and port skew at the full pass, not yet run

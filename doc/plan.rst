@@ -136,18 +136,20 @@ Event queue
 Each tile queues the events of corrected and uncorrectable codewords in
 entries of 64 bits, enough for two corrected symbols (position and magnitude
 each) or a record of four syndromes and the 29-bit beat index. The depth moves
-the tile's size more than any other choice. We plan 16 entries and accept 8 to
-24. The depth is set after the first synthesis to bring the tile nearest
-25,000 cells, and the interface specification follows it.
+the tile's size more than any other choice. We planned 16 entries and accept
+8 to 24, the depth being set by the first synthesis to bring the tile nearest
+25,000 cells.
 
-The figures below are estimates until then, and the first synthesis figures
-go here.
+At 16 entries the tile synthesized to 13,002 logic cells (run R1 in the run
+records), far below the estimate, because the XOR networks share terms. So
+the queue has 24 entries, the deepest allowed, and the tile has 14,479 logic
+cells and 3,353 flops. The planned size is corrected to that figure. Nothing
+is added to reach 25,000.
 
-- 16 x 64 = 1,024 flops, about 370 um2 or 11% of the tile's cells.
-- A step of eight entries moves about 185 um2, plus the head selection.
-- Drained at one transfer a cycle, 16 entries absorb a burst of about 32
+- 24 x 64 = 1,536 flops, about 550 um2.
+- Drained at one transfer a cycle, 24 entries absorb a burst of about 48
   two-symbol codewords (one entry in, half an entry out each cycle), or about
-  21 uncorrectable ones, before a drop. A longer overload drops events at
+  32 uncorrectable ones, before a drop. A longer overload drops events at
   the rate that the interface specification gives in section Event rates.
 
 Floorplan
@@ -156,12 +158,14 @@ Floorplan
 Tile
 ~~~~
 
-3,300 um2 of cells at 62% need 5,320 um2 of core. At 2:1 that is
-103 x 52 um, and we take 104 x 52 um (5,408 um2), to be re-derived from the
-first synthesis. The fixed registers alone are about 2,700 scan flops (input
-register 289, delay line 768, output register 259, queue 1,024, and about 350
-fan-out copies and travelling syndromes). At 0.36 um2 each they take 970 um2,
-29% of the cells.
+The plan's first estimate was 3,300 um2 of cells, so 5,320 um2 of core at
+62%, or 104 x 52 um at 2:1. The first synthesis replaced it. The flow sizes
+the core from the scan netlist's cell area at 62% and a 2:1 aspect ratio,
+which gives 89.9 x 44.8 um (4,028 um2, so about 2,500 um2 of cells) in run
+R2. The fixed registers are 3,353 scan flops (input register 289, delay line
+768, output register 259, queue 1,536, and the fan-out copies and travelling
+syndromes). At about 0.36 um2 each they take about 1,200 um2, roughly half
+of the cell area.
 
 Placement follows the data flow from south to north. The input register
 fills the south rows. The delay line and the 36 position evaluators form lane
@@ -408,19 +412,29 @@ run               checks
                   ``latency_cycles`` and ``latency_spread_cycles`` and gives
                   the activity for power.
 ``clean``         error-free traffic gives no flag and no event
-``fault_reads``   counter reads during a steady clustered fault, each answered
-                  within 16 cycles
-``reset_core``    the core reset alone at 32 ns, in mid-traffic, from a random
-                  start and in each cycle of a transfer between clocks
-``reset_mgmt``    the same for the management reset
-``reset_both``    both resets together
-``after_reset``   an access in the first cycle after each reset ends
+``fault_reads``   counter reads during a steady clustered fault. Each response
+                  comes within 32 ns (16 cycles for the reserved read cycle,
+                  two more, and the link's crossing), and read values never
+                  fall or pass the final value.
+``reset_core``    the core reset alone for 32 ns in mid-traffic. Outstanding
+                  requests get lost responses, a held response completes
+                  whole, and a request is offered in the first cycle that
+                  ``mgmt_req_ready`` is high.
+``reset_mgmt``    the management reset alone for 32 ns, several times in
+                  mid-traffic, each at another phase of a request or response
+                  transfer, then a request in the first ready cycle. The data
+                  path and the final state are unaffected.
+``reset_both``    the core reset case with the management reset pulsed around
+                  the core reset
+``after_reset``   counter, status and log reads right after reset read 0,
+                  ``CONTROL`` reads 1
 ``log``           log records, round-robin order, ``held`` and ``lost``
 ``overflow``      full queues, dropped events and the status counts
 ``unaligned``     a 64-bond cluster that starts inside a lane, with its drop
                   rate
-``clear``         clears of the counters, the log and the status counts against
-                  updates
+``clear``         clears of the counters and the status counts during a steady
+                  fault. Counts restart from 0 and are not built on the old
+                  values.
 ``regs``          the register map and bad requests
 ================  ============================================================
 
@@ -437,9 +451,26 @@ rest:
 - floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers), run in CI on the placed design
 
-CI runs ``signoff run --only lock,design,bench``, the tile flow through global
-placement, ``signoff run --early`` on each level, and the floorplan and scan
-script. The full rebuild with every check runs outside CI.
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
+levels, the model's tests and a check that the committed vectors match the
+generator, the tile flow through global placement, ``signoff run --early`` on
+each level, and the floorplan and scan script. The full rebuild with every
+check runs outside CI.
+
+Known gaps of the benches, from their runs and from reading them:
+
+- Two mutants survive. At the top an inverted write clock of one counter
+  memory changes nothing at the ports, because the bypass never lets a read
+  meet a write of the same word. In the tile, ``~|l2`` stuck at 0 in the key
+  equation looks equivalent (L2 = 0 follows from det = 0, L1 = 0 and S0 not
+  0), but the proof did not finish.
+- The RTL benches start from Verilator's initial values. Random start states
+  are left to the sign-off command's gate simulation, which has not been run.
+- Not exercised: the wrap of the 29-bit beat index, a log or status clear
+  meeting a grant in mid-traffic, a register write taken up in the three core
+  cycles before a carried management reset, ``test_mode`` and scan.
+- The drop share of the unaligned cluster is checked within 0.3 to 0.7. The
+  exact counts are checked against the model's final state.
 
 Risks
 -----
