@@ -167,8 +167,8 @@ Tile ports
      - 4
      - scan chain outputs (0 before scan insertion)
 
-Every output comes straight from a register, except ``event_data``, which is
-a register-driven selection of the queue head.
+Every output comes straight from a register. ``event_data`` is meaningful
+only while ``event_valid`` is high.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~

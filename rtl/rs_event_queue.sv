@@ -157,51 +157,131 @@ module rs_event_queue
 
   // QUEUE CONTROL
 
+  localparam int HEAD_COPIES = 4;   // one for each word of the head entry
+
   logic [POINTER_BITS-1:0] head_q;
+  (* keep *)
+  logic [HEAD_COPIES-1:0][POINTER_BITS-1:0] head_copy_q;
   logic [POINTER_BITS-1:0] tail_q;
   logic [POINTER_BITS:0] count_q;
   logic [1:0] word_q;
 
   logic full;
   logic push;
-  logic [63:0] head_entry;
-  logic [1:0] last_word;
-  logic take;
-  logic last_transfer;
-  logic pop;
-  logic [POINTER_BITS:0] count_next;
-  logic [1:0] word_next;
-  logic [POINTER_BITS-1:0] head_next;
   logic [POINTER_BITS-1:0] tail_next;
-
-  logic [EVENT_DEPTH-1:0][63:0] entry_word;
 
   always_comb begin
     full = count_q == (POINTER_BITS + 1)'(EVENT_DEPTH);
     push = stage_valid_q & ~full;
-    head_entry = entry_word[head_q];
-    last_word = head_entry[15] ? 2'd3 : {1'b0, ~head_entry[14]};
-    take = event_valid & event_ready;
-    last_transfer = word_q == last_word;
-    pop = take & last_transfer;
-    count_next = count_q + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
-    head_next = head_q;
-    if (pop) begin
-      head_next = head_q == LAST_ENTRY ? '0 : head_q + 1'b1;
-    end
     tail_next = tail_q;
     if (push) begin
       tail_next = tail_q == LAST_ENTRY ? '0 : tail_q + 1'b1;
     end
-    word_next = word_q;
+  end
+
+  // HEAD SELECTION
+
+  // Each word of the head entry has a copy of the head pointer of its own, so that no
+  // register drives the selection of every entry bit. The entry behind the head is
+  // decoded from head_q directly, which keeps the increment off that path. Indexed
+  // selects on the copies synthesized to about 1,300 more cells than AND-OR.
+  logic [3:0][EVENT_DEPTH-1:0][15:0] entry_word;   // word, entry
+  logic [3:0][15:0] head_entry;
+  logic [15:0] step_first;
+  logic [POINTER_BITS-1:0] head_step;
+  logic [1:0] last_word;
+  logic last_transfer;
+
+  for (genvar w = 0; w < 4; w++) begin : g_head_word
+    always_comb begin
+      head_entry[w] = '0;
+      for (int k = 0; k < EVENT_DEPTH; k++) begin
+        head_entry[w] = head_entry[w] | (entry_word[w][k] & {16{head_copy_q[w] == POINTER_BITS'(k)}});
+      end
+    end
+  end
+
+  always_comb begin
+    step_first = '0;
+    for (int k = 0; k < EVENT_DEPTH; k++) begin
+      step_first = step_first | (entry_word[0][k] & {16{head_q == POINTER_BITS'((k + EVENT_DEPTH - 1) % EVENT_DEPTH)}});
+    end
+  end
+
+  always_comb begin
+    head_step = head_q == LAST_ENTRY ? '0 : head_q + 1'b1;
+    last_word = head_entry[0][15] ? 2'd3 : {1'b0, ~head_entry[0][14]};
+    last_transfer = word_q == last_word;
+  end
+
+  // NEXT STATE
+
+  // event_ready arrives late, so every next value is formed from registers alone for
+  // a taken and for a held transfer, and take selects between them last. The
+  // candidates are kept to stop synthesis from merging event_ready into their logic.
+  (* keep *)
+  logic [POINTER_BITS-1:0] head_taken;
+  (* keep *)
+  logic [1:0] word_taken;
+  (* keep *)
+  logic [POINTER_BITS:0] count_held;
+  (* keep *)
+  logic [POINTER_BITS:0] count_taken;
+  (* keep *)
+  logic valid_held;
+  (* keep *)
+  logic valid_taken;
+  (* keep *)
+  logic [15:0] data_held;
+  (* keep *)
+  logic [15:0] data_taken;
+
+  logic take;
+  logic [POINTER_BITS-1:0] head_next;
+  logic [1:0] word_next;
+  logic [POINTER_BITS:0] count_next;
+  logic valid_next;
+  logic [15:0] data_next;
+
+  // A push into an empty queue, or into one whose only entry leaves at this edge,
+  // writes the next head, so new_entry then goes straight to the port register.
+  always_comb begin
+    count_held = count_q + (POINTER_BITS + 1)'(push);
+    valid_held = count_held != '0;
+    data_held = event_valid ? event_data : new_entry[15:0];
+    if (last_transfer) begin
+      head_taken = head_step;
+      word_taken = 2'd0;
+      count_taken = count_held - 1'b1;
+      data_taken = count_q == (POINTER_BITS + 1)'(1) ? new_entry[15:0] : step_first;
+    end else begin
+      head_taken = head_q;
+      word_taken = word_q + 2'd1;
+      count_taken = count_held;
+      data_taken = head_entry[word_taken];
+    end
+    valid_taken = count_taken != '0;
+
+    take = event_valid & event_ready;
     if (take) begin
-      word_next = last_transfer ? 2'd0 : word_q + 2'd1;
+      head_next = head_taken;
+      word_next = word_taken;
+      count_next = count_taken;
+      valid_next = valid_taken;
+      data_next = data_taken;
+    end else begin
+      head_next = head_q;
+      word_next = word_q;
+      count_next = count_held;
+      valid_next = valid_held;
+      data_next = data_held;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       head_q <= '0;
+      head_copy_q <= '0;
       tail_q <= '0;
       count_q <= '0;
       word_q <= '0;
@@ -209,12 +289,19 @@ module rs_event_queue
       event_dropped <= 1'b0;
     end else begin
       head_q <= head_next;
+      head_copy_q <= {HEAD_COPIES{head_next}};
       tail_q <= tail_next;
       count_q <= count_next;
       word_q <= word_next;
-      event_valid <= count_next != '0;
+      event_valid <= valid_next;
       event_dropped <= stage_valid_q & full;
     end
+  end
+
+  // TRANSFER PORT
+
+  always_ff @(posedge core_clk) begin
+    event_data <= data_next;
   end
 
   // ENTRIES
@@ -237,11 +324,9 @@ module rs_event_queue
       entry_q <= new_entry;
     end
 
-    assign entry_word[k] = entry_q;
+    for (genvar w = 0; w < 4; w++) begin : g_word
+      assign entry_word[w][k] = entry_q[16 * w +: 16];
+    end
   end
-
-  // TRANSFER PORT
-
-  assign event_data = head_entry[16 * word_q +: 16];
 
 endmodule
