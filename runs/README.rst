@@ -41,7 +41,7 @@ Figures that rest on the memories' typical-only views are estimates.
      - 16,148 cells, 64.6% with taps
    * - R3
      - ``vbus_decoder``
-     - see record
+     - d9e831a
      - global placement, repair and global route of the south band
      - +20.5
      - 0
@@ -49,8 +49,18 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0 gcells
      -
      - 32,471 cells, 42.1%
+   * - R4
+     - ``rs_tile``
+     - 19438b9
+     - global placement and repair, event port registered
+     - +89.6
+     - 0
+     - +41.8
+     -
+     -
+     - 15,437 cells, 64.6% with taps
 
 The records:
 
-- R1 and R2, `the tile through placement <tile_trial.rst>`_
+- R1, R2 and R4, `the tile through placement <tile_trial.rst>`_
 - R3, `the top through placement <top_trial.rst>`_

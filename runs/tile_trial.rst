@@ -54,8 +54,40 @@ selection of the head entry to the ``event_data`` ports::
   -500.0  470.0   output external delay
            2.2   slack (MET)
 
-That margin will not survive the clock tree and routing, so the event port
-outputs are being moved behind registers with the same cycle behaviour.
+That margin would not survive the clock tree and routing. So in R4 the
+event port outputs come straight from registers, with the same cycle
+behaviour at the ports (the tile bench compares every cycle). The next
+transfer is formed from registers for the taken and the held case, and
+``event_ready`` selects between them last. The head pointer has four copies,
+one for each 16-bit word of the head entry.
+
+=======================================  ================  ================
+figure (SS, sign-off SDC at 1,000 ps)    R2                R4
+=======================================  ================  ================
+setup WNS                                +0.6 ps           +89.6 ps
+setup TNS                                0                 0
+hold WNS (FF)                            +41.8 ps          +41.8 ps
+setup WNS / TNS, flow SDC (580 ps)       -3.2 / -41.5 ps   -3.8 / -16.8 ps
+SLVT share                               2.6%              1.5% (224 cells)
+cells after placement                    16,148            15,437
+flops                                    3,353             3,389
+stage balance, T2 / T3 / T4 / T5         54.1 / 4.4 /      55.8 / 4.6 /
+(behind the worst, limit 150 ps)         2.7 / 0 ps        2.6 / 0 ps
+sink pins, worst register                24                24
+=======================================  ================  ================
+
+The worst path of R4 runs from ``event_ready`` (580 ps budget) through two
+gates and their buffers into a head pointer copy, with 89.6 ps to spare. The
+stage worst paths are 490.6 ps (T2), 540.9 ps (T3), 553.1 ps (T4) and
+548.5 ps (T5), all inside the plan's 450 to 600 ps budget::
+
+  T2  codeword_q[235] -> u_syndrome/syndrome_q_copy[79]        490.6 ps
+  T3  u_syndrome/syndrome_q_copy[6] -> lambda1_q_copy[6]        540.9 ps
+  T4  lambda1_tower_q[6] -> u_root_search/inverse_q[2]          553.1 ps
+  T5  u_root_search/inverse_q[3] -> u_correct/out_data[19]      548.5 ps
+
+The sink-pin limit is met exactly, at the event stage's syndrome register
+(24 pins), so any growth there needs another copy.
 
 Faults found and fixed on the way
 ---------------------------------

@@ -14,34 +14,35 @@ and a top level.
 ![Top level after placement (R3): macros at the west end, the tile row, the south band below it](runs/pictures/top_placed.png)
 
 The design is not signed off. It has been taken through placement at both
-levels. The figures below come from commit ef4c973 for the tile and from
-the top's placement run R3 (see runs/).
+levels. The tile's figures come from run R4 at commit 19438b9 and the top's
+from run R3 at commit d9e831a (see runs/). R3 was placed with the views of
+the tile before its event port was registered.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | tile +0.6 ps, top +20.5 ps WNS (placed, estimated wires) | R2, R3 |
-| hold at FF | met | tile +41.8 ps, top +11.9 ps (ideal clocks) | R2, R3 |
+| core clock, setup at SS | 1.0 GHz | tile +89.6 ps, top +20.5 ps WNS (placed, estimated wires) | R4, R3 |
+| hold at FF | met | tile +41.8 ps, top +11.9 ps (ideal clocks) | R4, R3 |
 | management clock | 500 MHz, asynchronous | constrained; crossings bounded, met at placement | R3 |
 | throughput | one beat per cycle | 1.0 beats per cycle | bench test=workload |
 | latency | at most 14 cycles, the same for every codeword | 6 cycles, spread 0 | every top bench run |
 | results against the reference model | bit-exact | every cycle of 12 top and 5 tile runs | bench |
-| stage balance (requirement 4) | within 150 ps of the tile's worst path | T2 54.1, T3 4.4, T4 2.7, T5 0 ps behind | R2 (placed) |
-| sink pins of syndrome and locator registers (requirement 5) | at most 24 | 24 | R2 (placed) |
-| SLVT share | at most 35% per level | tile 2.6% | R2 |
-| tile outline | 2:1 at 62% starting utilization | 89.9 x 44.8 um, 62.4% before and 64.6% after placement | R2 |
-| top channels | at most 10 um | 10 um | R3 |
+| stage balance (requirement 4) | within 150 ps of the tile's worst path | T2 55.8, T3 4.6, T4 2.6, T5 0 ps behind | R4 (placed) |
+| sink pins of syndrome and locator registers (requirement 5) | at most 24 | 24 | R4 (placed) |
+| SLVT share | at most 35% per level | tile 1.5%, top 11.5% | R4, R3 |
+| tile outline | 2:1 at 62% starting utilization | 89.9 x 44.8 um, 62.4% before and 64.6% after placement | R4 |
+| top channels | at most 10 um | 5.4 um | R3 |
 | south band routing | no overflow | 0 overflowed gcells, peak 100% | R3 global route |
 | static IR drop | 0.5% tile, 2.5% top | not yet run | |
 | sign-off | SIGNOFF PASS at both levels | not yet run whole | |
 
 Cells: the tile has 14,479 logic cells (15,188 with buffers and ties) after
-synthesis and 16,148 after placement. The plan estimated 25,000. The queue
+synthesis and 15,437 after placement (R4). The plan estimated 25,000. The queue
 was set to the largest allowed depth of 24 entries, and the planned size is
 corrected to the synthesized one rather than padded. The top's own logic is
 about 19,400 cells after synthesis and 32,471 after placement with the
-feeder rows' buffers. So about 162,000 cells are placed in all, against the
+feeder rows' buffers. So about 156,000 cells are placed in all, against the
 216,000 first estimated.
 
 ## What is closed and what is open
