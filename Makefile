@@ -49,11 +49,10 @@ TILE_TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null)
 TILE_SYNTH_KEY := $(call text_hash,$(call hash_of,$(TILE_RTL) designs/rs_tile.json flow/rs_tile/config.mk flow/rs_tile/synth.tcl flow/rs_tile/scan.tcl flow/lib/scan.tcl flow/lib/rtl_flops.tcl flow/lib/count_flops.tcl constraints/rs_tile_func.sdc constraints/rs_tile_flow.sdc) $(TILE_ORFS_SYNTH) $(TILE_ORFS) $(TILE_TOOLS))
 TILE_FLOORPLAN_KEY := $(call text_hash,$(TILE_SYNTH_KEY) $(call hash_of,flow/lib/pins.tcl flow/rs_tile/setup.tcl flow/rs_tile/floorplan.tcl flow/rs_tile/pdn.tcl))
 TILE_PLACE_KEY := $(call text_hash,$(TILE_FLOORPLAN_KEY) $(call hash_of,flow/rs_tile/eco.tcl))
-TILE_CTS_KEY := $(call text_hash,$(TILE_PLACE_KEY) $(call hash_of,flow/lib/stitch.tcl flow/rs_tile/stitch.tcl flow/rs_tile/clock.tcl))
+TILE_CTS_KEY := $(call text_hash,$(TILE_PLACE_KEY) $(call hash_of,flow/lib/stitch.tcl flow/rs_tile/enable.tcl flow/rs_tile/clock.tcl))
 TILE_GRT_KEY := $(call text_hash,grt $(TILE_CTS_KEY))
 TILE_ROUTE_KEY := $(call text_hash,route $(TILE_GRT_KEY))
 TILE_FINAL_KEY := $(call text_hash,final $(TILE_ROUTE_KEY))
-TILE_VIEWS_KEY := $(call text_hash,$(TILE_FINAL_KEY) $(call hash_of,flow/lib/views.tcl))
 
 # Runs command $(3) for stage $(1) unless key $(2) matches, in which case
 # the stage's results $(4) get a fresh date in their own order.
@@ -110,23 +109,30 @@ tile_report = $(TILE_SESSION_SS) ODB=$(1) SDC=constraints/rs_tile_func.sdc CLOCK
 # the step's hooks.
 TILE_CTS := $(TILE_RESULTS)/4_cts.odb
 
+TILE_CTS_RUN = $(TILE_ORFS) do-cts && \
+	{ grep -E 'FLW-0925|RSZ-00(32|38)' $(TILE_WORK)/logs/asap7/rs_tile/base/4_1_cts.log || true; } && \
+	$(call tile_report,$(TILE_CTS),,4)
+
 tile-cts: tile-place
-	$(call tile_stage,cts,$(TILE_CTS_KEY),$(TILE_ORFS) do-cts,\
+	$(call tile_stage,cts,$(TILE_CTS_KEY),$(TILE_CTS_RUN),\
 	  $(TILE_RESULTS)/4_1_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_CTS))
-	@grep -E 'FLW-0925|RSZ-00(32|33)|RSZ-0038' $(TILE_WORK)/logs/asap7/rs_tile/base/4_1_cts.log || true
-	@$(call tile_report,$(TILE_CTS),,4)
 
 # ROUTING
 # Global routing stops at any overflow left after its congestion iterations,
-# and detailed routing starts only from a global route without one.
+# and detailed routing starts only from a global route without one, within
+# 50 ps of setup at SS.
 TILE_GRT := $(TILE_RESULTS)/5_1_grt.odb
 TILE_ROUTED := $(TILE_RESULTS)/5_route.odb
 
+TILE_GRT_RUN = $(TILE_ORFS) do-5_1_grt && \
+	grep -E 'Total +[0-9]' $(TILE_WORK)/logs/asap7/rs_tile/base/5_1_grt.log | tail -1 && \
+	$(call tile_report,$(TILE_GRT),,5_1) && \
+	awk '/^setup_wns_ps/ && $$2 < -50 { print "setup WNS " $$2 " ps at SS after global routing"; failed = 1 } \
+	  END { exit failed }' $(TILE_REPORTS)/5_1_timing_ss.rpt
+
 tile-grt: tile-cts
-	$(call tile_stage,grt,$(TILE_GRT_KEY),$(TILE_ORFS) do-5_1_grt,\
+	$(call tile_stage,grt,$(TILE_GRT_KEY),$(TILE_GRT_RUN),\
 	  $(TILE_RESULTS)/route.guide $(TILE_RESULTS)/5_1_grt.sdc $(TILE_GRT))
-	@grep -E 'Total +[0-9]' $(TILE_WORK)/logs/asap7/rs_tile/base/5_1_grt.log | tail -1
-	@$(call tile_report,$(TILE_GRT),,5_1)
 
 tile-route: tile-grt
 	$(call tile_stage,route,$(TILE_ROUTE_KEY),$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
@@ -135,23 +141,35 @@ tile-route: tile-grt
 # FINISHING
 TILE_FINAL := $(TILE_RESULTS)/6_final.odb
 
+TILE_FINAL_RUN = $(TILE_ORFS) do-finish do-gds && \
+	$(call tile_report,$(TILE_FINAL),RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,6)
+
 tile-final: tile-route
-	$(call tile_stage,final,$(TILE_FINAL_KEY),$(TILE_ORFS) do-finish do-gds,\
+	$(call tile_stage,final,$(TILE_FINAL_KEY),$(TILE_FINAL_RUN),\
 	  $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_final.sdc $(TILE_FINAL) $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.gds)
-	@$(call tile_report,$(TILE_FINAL),RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,6)
 
 # VIEWS
 # write_timing_model counts an input's driving cell into every arc, so the
 # views read the constraints without it. With several corners in one session
 # the fast view would get the slow clock-to-output.
+# The views come from the routed tile, extracted, once its database is
+# current, and from the placed tile until then, so that the top never waits
+# for a routing run.
+ifeq ($(shell cat $(TILE_WORK)/final.key 2>/dev/null),$(TILE_FINAL_KEY))
+TILE_VIEWS_SOURCE := $(TILE_FINAL) CLOCK_TREE=1 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+else
+TILE_VIEWS_SOURCE := $(TILE_PLACED)
+endif
+TILE_VIEWS_KEY := $(call text_hash,$(TILE_PLACE_KEY) $(TILE_VIEWS_SOURCE) $(call hash_of,flow/lib/views.tcl))
+
 TILE_VIEWS_RUN = mkdir -p $(TILE_VIEWS) && \
 	grep -v '^set_driving_cell' constraints/rs_tile_func.sdc > $(TILE_VIEWS)/rs_tile_views.sdc && \
-	$(TILE_SESSION_SS) CORNER=ss ODB=$(TILE_FINAL) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ss.log && \
-	$(TILE_SESSION_FF) CORNER=ff ODB=$(TILE_FINAL) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ff.log
+	$(TILE_SESSION_SS) CORNER=ss ODB=$(TILE_VIEWS_SOURCE) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
+	  $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ss.log && \
+	$(TILE_SESSION_FF) CORNER=ff ODB=$(TILE_VIEWS_SOURCE) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
+	  $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ff.log
 
-tile-views: tile-final
+tile-views: tile-place
 	$(call tile_stage,views,$(TILE_VIEWS_KEY),$(TILE_VIEWS_RUN),\
 	  $(TILE_VIEWS)/rs_tile_views.sdc $(TILE_VIEWS)/rs_tile_ss.lib $(TILE_VIEWS)/rs_tile_ff.lib $(TILE_VIEWS)/rs_tile.lef)
 
@@ -165,10 +183,18 @@ tile-scan: tile-final
 tile-signoff: tile-final tile-scan
 	signoff run signoff/rs_tile.toml -j 4
 
+# PICTURES
+# KLayout draws without a display, which OpenROAD's GUI needs.
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+TILE_PICTURE = QT_QPA_PLATFORM=offscreen klayout -zz -rd width=2000 \
+	-rd lefs="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	-r flow/lib/picture.py
+
 tile-pictures: tile-final
 	mkdir -p $(TILE_WORK)/pictures
-	ODB=$(TILE_PLACED) OUT=$(TILE_WORK)/pictures/tile_placed.png xvfb-run -a openroad -gui -no_init -no_splash -exit flow/lib/picture.tcl
-	ODB=$(TILE_FINAL) OUT=$(TILE_WORK)/pictures/tile_routed.png xvfb-run -a openroad -gui -no_init -no_splash -exit flow/lib/picture.tcl
+	ODB=$(TILE_PLACED) OUT=$(TILE_WORK)/pictures/tile_placed.def $(TILE_OPENROAD) flow/lib/write_def.tcl > /dev/null
+	$(TILE_PICTURE) -rd source=$(TILE_WORK)/pictures/tile_placed.def -rd out=$(TILE_WORK)/pictures/tile_placed.png
+	$(TILE_PICTURE) -rd source=$(TILE_RESULTS)/6_final.def -rd out=$(TILE_WORK)/pictures/tile_routed.png
 
 tile-targets: tile-place
 	$(TILE_SESSION_SS) ODB=$(TILE_PLACED) SDC=constraints/rs_tile_func.sdc $(TILE_OPENROAD) scripts/stage_balance.tcl

@@ -30,7 +30,14 @@ set outside [at_mean_arrival core_clk]
 # band: 65 + 450 ps.
 set codeword_in [get_ports {cw_data[*] cw_valid}]
 set_input_delay {*}$outside -max 520 $codeword_in
-set_input_delay {*}$outside -min 30 $codeword_in
+
+# The feeder rows lie at least 40 um of band below the tile, and that wire
+# adds about 10 ps at FF to their 30 ps clock-to-output, so the earliest bit
+# comes 40 ps after the mean. The input register's hold is read against the
+# early, derated arrival of a register at the mean and its own late arrival,
+# which costs about 20 ps at SS. With 30 ps here every codeword input missed
+# the flow's 10 ps hold margin after the clock tree, at SS and at FF.
+set_input_delay {*}$outside -min 40 $codeword_in
 
 # Configuration and reset from the west end, up to 900 um away: 65 + 450 ps.
 # The scan inputs come from the neighboring tile or the west end and take

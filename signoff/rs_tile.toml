@@ -22,10 +22,16 @@ sdc = ["constraints/rs_tile_shift.sdc"]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.03, 0.52]
+input_ns = [0.04, 0.52]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Only the codeword has the south band's wire before it, so the other inputs
+# keep the earliest arrival of a top register's output.
+[[timing.port]]
+name = ["cfg_correct_en", "reset_n", "scan_en", "scan_in"]
+input_ns = [0.03, 0.52]
 
 [[timing.port]]
 name = ["event_ready"]

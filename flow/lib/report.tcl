@@ -2,9 +2,22 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
+if {[info exists ::env(CLOCK_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(RC_TCL)
-estimate_parasitics -placement
+
+# A routed database is extracted, any other estimated from placement.
+if {[info exists ::env(RCX_RULES)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(OUT)].spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set out $::env(OUT)
 file mkdir [file dirname $out]
@@ -34,6 +47,7 @@ puts $channel [format "slvt_share_pct %.1f (%d of %d cells)" [expr {100.0 * $slv
 puts $channel [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $channel [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $channel [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $channel [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 close $channel
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $out
 

@@ -49,7 +49,10 @@ export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/eco.tcl
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# Port budgets follow the tree, so the constraints are read again after it.
+# The scan enable gets its tree before the clock's, and the chains are
+# stitched after it. Port budgets follow the tree, so the constraints are read
+# again after it.
+export PRE_CTS_TCL = $(TILE_FLOW)/enable.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
