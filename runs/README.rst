@@ -59,8 +59,19 @@ Figures that rest on the memories' typical-only views are estimates.
      -
      -
      - 15,437 cells, 64.6% with taps
+   * - R5
+     - ``rs_tile``
+     - R2's RTL, flow of 0d82c7c
+     - clock tree, global route; detailed route stopped at iteration 3
+     - +13.6 (global route)
+     - 0
+     - +10.0
+     - 0
+     - 714 (unfinished)
+     - 17,876 cells, 68.9%
 
 The records:
 
 - R1, R2 and R4, `the tile through placement <tile_trial.rst>`_
 - R3, `the top through placement <top_trial.rst>`_
+- R5, `the tile's clock tree and routing, first attempt <tile_backend.rst>`_

@@ -58,9 +58,11 @@ Closed:
 
 Open:
 
-- Clock trees, routing, GDS and a whole sign-off run at both levels.
-- Scan chains are swapped but not stitched, so the scan shift check has no
-  chains to flush yet.
+- Routing, GDS and a whole sign-off run at both levels. The tile's clock
+  tree and global route are done (R5, +13.6 ps at SS, no overflow), but its
+  detailed routing was stopped at 714 violations after 73 minutes.
+- Scan chains are stitched in the tile (four chains, flushed by
+  `scripts/scan_flush` on the global-routed netlist), not yet at the top.
 - Flat timing of the top with all eight tiles, IR drop, power.
 - Two mutants survive in the benches (listed in doc/plan.rst, section
   Verification).
@@ -82,6 +84,7 @@ vectors match the generator, the tile flow through global placement with
 `signoff --early` on it and the floorplan and scan target check, and the
 top's synthesis with `signoff --early` on its netlist.
 
-Other targets: `make tile-place`, `make tile-views`, `make tile-targets`
-(requirements 4 and 5 and the SLVT share), `make top-place`, `make check-x`
-(the four-state reset check). Results go to build/, which is not committed.
+Other targets: `make tile-place`, `make tile-cts`, `make tile-grt`,
+`make tile-final`, `make tile-views`, `make tile-targets` (requirements 4
+and 5 and the SLVT share), `make tile-scan` (scan flush), `make top-place`,
+`make check-x` (the four-state reset check). Results go to build/, which is not committed.
