@@ -160,7 +160,7 @@ TILE_VIEWS_SOURCE := $(TILE_FINAL) CLOCK_TREE=1 RCX_RULES=$(FLOW_HOME)/platforms
 else
 TILE_VIEWS_SOURCE := $(TILE_PLACED)
 endif
-TILE_VIEWS_KEY := $(call text_hash,$(TILE_PLACE_KEY) $(TILE_VIEWS_SOURCE) $(call hash_of,flow/lib/views.tcl))
+TILE_VIEWS_KEY := $(call text_hash,$(TILE_PLACE_KEY) $(TILE_VIEWS_SOURCE) $(call hash_of,flow/lib/views.tcl flow/lib/session.tcl))
 
 TILE_VIEWS_RUN = mkdir -p $(TILE_VIEWS) && \
 	grep -v '^set_driving_cell' constraints/rs_tile_func.sdc > $(TILE_VIEWS)/rs_tile_views.sdc && \

@@ -1,23 +1,5 @@
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_db $::env(ODB)
-if {[info exists ::env(CLOCK_TREE)]} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(SDC)
-source $::env(RC_TCL)
-
-# A routed database is extracted, any other estimated from placement.
-if {[info exists ::env(RCX_RULES)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file rootname $::env(OUT)].spef
-  write_spef $spef
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
-}
+set ::spef_path [file rootname $::env(OUT)].spef
+source [file join [file dirname [info script]] session.tcl]
 
 set out $::env(OUT)
 file mkdir [file dirname $out]

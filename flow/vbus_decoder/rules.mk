@@ -47,7 +47,7 @@ TOP_TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null)
 
 TOP_SYNTH_KEY := $(call top_text_hash,$(call top_hash,$(TOP_RTL) designs/vbus_decoder.json flow/vbus_decoder/config.mk flow/vbus_decoder/synth.tcl flow/vbus_decoder/scan.tcl flow/lib/scan.tcl constraints/vbus_decoder_func.sdc $(TOP_TILE_VIEWS)/rs_tile.lef $(TOP_TILE_VIEWS)/rs_tile_*.lib) $(TOP_ORFS) $(TOP_TOOLS))
 TOP_FLOORPLAN_KEY := $(call top_text_hash,$(TOP_SYNTH_KEY) $(call top_hash,flow/vbus_decoder/setup.tcl flow/vbus_decoder/pins.tcl flow/vbus_decoder/macros.tcl flow/vbus_decoder/floorplan.tcl flow/vbus_decoder/pdn.tcl))
-TOP_TILE_TYPICAL_KEY := $(call top_text_hash,$(call top_hash,$(TOP_TILE_PLACED) $(TOP_TILE_VIEWS)/rs_tile_views.sdc flow/lib/views.tcl flow/rs_tile/setup.tcl) $(TOP_TOOLS))
+TOP_TILE_TYPICAL_KEY := $(call top_text_hash,$(call top_hash,$(TOP_TILE_PLACED) $(TOP_TILE_VIEWS)/rs_tile_views.sdc flow/lib/views.tcl flow/lib/session.tcl flow/rs_tile/setup.tcl) $(TOP_TOOLS))
 TOP_PLACE_KEY := $(call top_text_hash,$(TOP_FLOORPLAN_KEY) $(call top_hash,flow/vbus_decoder/parasitics.tcl flow/vbus_decoder/eco.tcl))
 
 # Runs command $(3) for stage $(1) unless key $(2) matches, in which case the
