@@ -35,7 +35,7 @@ the tile before its event port was registered.
 | top channels | at most 10 um | 5.4 um | R3 |
 | south band routing | no overflow | 0 overflowed gcells, peak 100% | R3 global route |
 | static IR drop | 0.5% tile, 2.5% top | not yet run | |
-| sign-off | SIGNOFF PASS at both levels | not yet run whole | |
+| sign-off | SIGNOFF PASS at both levels | not yet run whole, so signoff/pending has no rows yet; CI runs lock, design, bench, coverage and mutants, which pass | CI |
 
 Cells: the tile has 14,479 logic cells (15,188 with buffers and ties) after
 synthesis and 15,437 after placement (R4). The plan estimated 25,000. The queue
