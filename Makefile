@@ -25,6 +25,8 @@ TILE_ORFS_BASE := env -u MAKEFLAGS -u MFLAGS make --no-print-directory -f $(FLOW
 	WORK_HOME=$(CURDIR)/$(TILE_WORK) \
 	NUM_CORES=4
 TILE_ORFS := $(TILE_ORFS_BASE) DONT_USE_CELLS='$(TILE_DONT_USE)'
+# Detailed routing is most of the run and gets eight threads, a fixed count.
+TILE_ORFS_ROUTE := $(subst NUM_CORES=4,NUM_CORES=8,$(TILE_ORFS))
 TILE_ORFS_SYNTH := $(TILE_ORFS_BASE) DONT_USE_CELLS='$(TILE_DONT_USE) *_ASAP7_75t_SL'
 
 TILE_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
@@ -50,8 +52,8 @@ TILE_SYNTH_KEY := $(call text_hash,$(call hash_of,$(TILE_RTL) designs/rs_tile.js
 TILE_FLOORPLAN_KEY := $(call text_hash,$(TILE_SYNTH_KEY) $(call hash_of,flow/lib/pins.tcl flow/rs_tile/setup.tcl flow/rs_tile/floorplan.tcl flow/rs_tile/pdn.tcl))
 TILE_PLACE_KEY := $(call text_hash,$(TILE_FLOORPLAN_KEY) $(call hash_of,flow/rs_tile/eco.tcl))
 TILE_CTS_KEY := $(call text_hash,$(TILE_PLACE_KEY) $(call hash_of,flow/lib/stitch.tcl flow/rs_tile/enable.tcl flow/rs_tile/clock.tcl))
-TILE_GRT_KEY := $(call text_hash,grt $(TILE_CTS_KEY))
-TILE_ROUTE_KEY := $(call text_hash,route $(TILE_GRT_KEY))
+TILE_GRT_KEY := $(call text_hash,grt $(TILE_CTS_KEY) $(call hash_of,flow/rs_tile/grt.tcl))
+TILE_ROUTE_KEY := $(call text_hash,route $(TILE_GRT_KEY) $(TILE_ORFS_ROUTE))
 TILE_FINAL_KEY := $(call text_hash,final $(TILE_ROUTE_KEY))
 
 # Runs command $(3) for stage $(1) unless key $(2) matches, in which case
@@ -67,7 +69,7 @@ define tile_stage
 	fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-scan tile-signoff tile-pictures tile-check tile-targets tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-scan tile-pictures tile-check tile-targets tile-final-targets tile-clean
 
 # SYNTHESIS
 # Plain flops become scan flops in the synthesized database, so the core is
@@ -135,7 +137,7 @@ tile-grt: tile-cts
 	  $(TILE_RESULTS)/route.guide $(TILE_RESULTS)/5_1_grt.sdc $(TILE_GRT))
 
 tile-route: tile-grt
-	$(call tile_stage,route,$(TILE_ROUTE_KEY),$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+	$(call tile_stage,route,$(TILE_ROUTE_KEY),$(TILE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
 	  $(TILE_RESULTS)/5_2_route.odb $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_RESULTS)/5_route.sdc $(TILE_ROUTED))
 
 # FINISHING
@@ -151,27 +153,31 @@ tile-final: tile-route
 # VIEWS
 # write_timing_model counts an input's driving cell into every arc, so the
 # views read the constraints without it. With several corners in one session
-# the fast view would get the slow clock-to-output.
+# the fast view would get the slow clock-to-output, so each corner has its own.
 # The views come from the routed tile, extracted, once its database is
-# current, and from the placed tile until then, so that the top never waits
-# for a routing run.
+# current, else from the tile with its clock tree, else from the placed tile,
+# so that the top never waits for a routing run. The clock tree's latency
+# enters the views only from a database that has the tree.
 ifeq ($(shell cat $(TILE_WORK)/final.key 2>/dev/null),$(TILE_FINAL_KEY))
 TILE_VIEWS_SOURCE := $(TILE_FINAL) CLOCK_TREE=1 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+else ifeq ($(shell cat $(TILE_WORK)/cts.key 2>/dev/null),$(TILE_CTS_KEY))
+TILE_VIEWS_SOURCE := $(TILE_CTS) CLOCK_TREE=1
 else
 TILE_VIEWS_SOURCE := $(TILE_PLACED)
 endif
 TILE_VIEWS_KEY := $(call text_hash,$(TILE_PLACE_KEY) $(TILE_VIEWS_SOURCE) $(call hash_of,flow/lib/views.tcl flow/lib/session.tcl))
 
+TILE_SESSION_TT := LIBS="$(call asap7_libs,TT)" RC_TCL=flow/rs_tile/setup.tcl
+tile_view = $(TILE_SESSION_$(1)) CORNER=$(2) ODB=$(TILE_VIEWS_SOURCE) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
+	  $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_$(2).log
+
 TILE_VIEWS_RUN = mkdir -p $(TILE_VIEWS) && \
 	grep -v '^set_driving_cell' constraints/rs_tile_func.sdc > $(TILE_VIEWS)/rs_tile_views.sdc && \
-	$(TILE_SESSION_SS) CORNER=ss ODB=$(TILE_VIEWS_SOURCE) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
-	  $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ss.log && \
-	$(TILE_SESSION_FF) CORNER=ff ODB=$(TILE_VIEWS_SOURCE) SDC=$(TILE_VIEWS)/rs_tile_views.sdc OUT=$(TILE_VIEWS) \
-	  $(TILE_OPENROAD) flow/lib/views.tcl > $(TILE_VIEWS)/views_ff.log
+	$(call tile_view,SS,ss) && $(call tile_view,FF,ff) && $(call tile_view,TT,tt)
 
 tile-views: tile-place
 	$(call tile_stage,views,$(TILE_VIEWS_KEY),$(TILE_VIEWS_RUN),\
-	  $(TILE_VIEWS)/rs_tile_views.sdc $(TILE_VIEWS)/rs_tile_ss.lib $(TILE_VIEWS)/rs_tile_ff.lib $(TILE_VIEWS)/rs_tile.lef)
+	  $(TILE_VIEWS)/rs_tile_views.sdc $(TILE_VIEWS)/rs_tile_ss.lib $(TILE_VIEWS)/rs_tile_ff.lib $(TILE_VIEWS)/rs_tile_tt.lib $(TILE_VIEWS)/rs_tile.lef)
 
 # PROJECT CHECKS
 tile-check: tile-place
@@ -179,9 +185,6 @@ tile-check: tile-place
 
 tile-scan: tile-final
 	scripts/scan_flush $(TILE_RESULTS)/6_final.v
-
-tile-signoff: tile-final tile-scan
-	signoff run signoff/rs_tile.toml -j 4
 
 # PICTURES
 # KLayout draws without a display, which OpenROAD's GUI needs.
@@ -201,18 +204,48 @@ tile-targets: tile-place
 	$(TILE_SESSION_SS) ODB=$(TILE_PLACED) $(TILE_OPENROAD) scripts/sink_pins.tcl
 	ODB=$(TILE_PLACED) $(TILE_OPENROAD) scripts/vt_share.tcl
 
+# Requirement targets on the routed tile, with the extracted parasitics of
+# its final report.
+tile-final-targets: tile-final
+	$(TILE_SESSION_SS) ODB=$(TILE_FINAL) SDC=constraints/rs_tile_func.sdc SPEF=$(TILE_REPORTS)/6_timing_ss.spef \
+	  $(TILE_OPENROAD) scripts/stage_balance.tcl
+	$(TILE_SESSION_SS) ODB=$(TILE_FINAL) $(TILE_OPENROAD) scripts/sink_pins.tcl
+	ODB=$(TILE_FINAL) $(TILE_OPENROAD) scripts/vt_share.tcl
+
 tile-clean:
 	rm -rf $(TILE_WORK)
 
 # TOP LEVEL
 -include flow/vbus_decoder/rules.mk
 include flow/lib/xcheck.mk
+include flow/lib/flat.mk
 
 TOP_SYNTH_NETLIST ?= build/vbus_decoder/results/asap7/vbus_decoder/base/1_2_yosys.v
 
+# SIGN-OFF
+# Rebuilds both levels to GDS from the committed files, then runs the sign-off
+# command at each level and the project's own checks beside it. It runs
+# outside CI. The tile's views are written once its routed database is
+# current, which a new make reads, so the steps run one after another. Every
+# check runs, and the target fails at the end if any of them failed.
+PROJECT_CHECKS := tile-scan top-scan tile-final-targets top-final-targets flat-timing check-x
+.PHONY: signoff signoff-tile signoff-top $(PROJECT_CHECKS)
+
+signoff:
+	$(MAKE) tile-final
+	$(MAKE) tile-views
+	$(MAKE) top-final
+	$(MAKE) -k signoff-tile signoff-top $(PROJECT_CHECKS)
+
+signoff-tile: tile-final
+	signoff run signoff/rs_tile.toml -j 4
+
+signoff-top: top-final
+	signoff run signoff/vbus_decoder.toml -j 4
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the target fails at the end if any of them failed.
-CI_STEPS := ci-bench-tile ci-bench-top ci-model-tests ci-model-cases ci-tile-early ci-tile-floorplan ci-top-early
+CI_STEPS := ci-bench-tile ci-bench-top ci-model-tests ci-model-cases ci-mutant-proof ci-tile-early ci-tile-floorplan ci-top-early
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -229,6 +262,10 @@ ci-model-tests:
 
 ci-model-cases:
 	python3 model/gen_cases.py --check
+
+# The tile's surviving mutant, proved equivalent.
+ci-mutant-proof:
+	scripts/prove_mutant_key_equation
 
 ci-tile-early: tile-place
 	signoff run signoff/rs_tile.toml --early $(TILE_PLACED)

@@ -60,12 +60,13 @@ set_output_delay {*}$mgmt_outside -max 1000 $mgmt_outputs
 # tied low outside the block.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# The scan outputs are read only in shift. Here they keep the budget of their
-# chain's functional outputs: the L2 fabric's for chains 0 to 7 and the
-# management link's for chain 8.
+# The scan outputs are read only in shift, and chains 0 to 3 leave tile 7 at
+# the east end for ports at the west end. In functional operation they keep
+# a full cycle from their last register, and chain 8 the management link's
+# budget.
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_output_delay {*}$core_outside -max 500 $core_scan_out
+set_output_delay {*}$core_outside -max 0 $core_scan_out
 set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[8]}]
 set_output_delay {*}$mgmt_outside -max 1000 [get_ports {scan_out[8]}]
 

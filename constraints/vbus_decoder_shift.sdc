@@ -58,8 +58,10 @@ set_output_delay {*}$mgmt_outside -max 2000 $mgmt_outputs
 
 # The resets stay asynchronous to both clocks in test mode, where they reach
 # the registers past the synchronizers. The bound keeps each within one fifth
-# of the shift period of every register it resets.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
+# of the shift period of every register it resets. It ends at the registers,
+# since a reset that passes a register's clear arc on to an output port meets
+# that port's full output budget and would have no time left.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}] -to [all_registers]
 
 # CLOCK DOMAIN CROSSINGS
 

@@ -246,11 +246,22 @@ Clocks
 ------
 
 The ``core_clk`` tree starts at the middle of the south edge and runs along
-the south band. It feeds the feeder rows and each tile's clock pin, where it
-allows for the tile's own insertion delay, and ends at the west end. The
-macros' clock pins are joined to the register tree after it is built, on the
-branch of the update units, so that they arrive with the registers that they
-exchange data with. ``mgmt_clk`` has a small tree of its own at the west end.
+the south band. It feeds the feeder rows and the west end, and the clock
+gates sit on it with the registers. The tree builder would put the tiles, the
+memories and the clock gates on a macro tree of their own, which clocked the
+gated registers up to 300 ps after the rest in the first top run, so the
+tiles and memories are taken off the clock before the tree is built and
+joined to it afterwards:
+
+- A memory pin joins the leaf of its own clock net (``core_clk`` or the gated
+  clock of its update unit) nearest to it, so that it arrives with the
+  registers that it exchanges data with.
+- A tile's clock pin must see the top registers' mean arrival less the tile's
+  own insertion delay, which the tile's slow view gives. It joins the latest
+  tree net within 100 um that is not later than that, and delay buffers
+  beside the pin make up the rest to within 10 ps at SS.
+
+``mgmt_clk`` has a small tree of its own at the west end.
 
 Port budgets count from the mean clock arrival at the port registers (the
 feeders, the tile output registers behind ``l2_``, and the management link's
@@ -459,11 +470,15 @@ check runs outside CI.
 
 Known gaps of the benches, from their runs and from reading them:
 
-- Two mutants survive. At the top an inverted write clock of one counter
-  memory changes nothing at the ports, because the bypass never lets a read
-  meet a write of the same word. In the tile, ``~|l2`` stuck at 0 in the key
-  equation looks equivalent (L2 = 0 follows from det = 0, L1 = 0 and S0 not
-  0), but the proof did not finish.
+- Two mutants survive the sign-off command's draw. In the tile, ``~|l2``
+  stuck at 0 in the key equation is proved equivalent by
+  ``scripts/prove_mutant_key_equation`` (run in CI), which splits the inputs
+  on S0 and proves its only assumption, that the three syndrome copies agree,
+  for the tile from a zero start. The command's own proof of about a minute
+  does not finish, so the mutant still counts as a survivor there. At the
+  top, an inverted write clock of one counter memory changes nothing at the
+  ports, because the bypass never lets a read meet a write of the same word.
+  No test through the ports kills it, and no proof of it has been run.
 - The RTL benches start from Verilator's initial values. Random start states
   are left to the sign-off command's gate simulation, which has not been run.
 - Not exercised: the wrap of the 29-bit beat index, a log or status clear

@@ -448,7 +448,9 @@ module vbus_decoder (
   );
 
   // SCAN
-  // Chains are stitched after synthesis, so the outputs stay low until then.
-  assign scan_out = '0;
+  // Chains 0 to 3 leave through tile 7. The top's own chains are stitched
+  // after synthesis, so their outputs stay low until then.
+  assign scan_out[3:0] = tile_scan[7];
+  assign scan_out[8:4] = '0;
 
 endmodule

@@ -35,7 +35,7 @@ model = ["macros/fakeram_256x64.v"]
 name = "rs_tile"
 lef = "build/rs_tile/views/rs_tile.lef"
 gds = "build/rs_tile/results/asap7/rs_tile/base/6_final.gds"
-lib = { slow = "build/rs_tile/views/rs_tile_ss.lib", typical = "build/vbus_decoder/tile_views/rs_tile_tt.lib", fast = "build/rs_tile/views/rs_tile_ff.lib" }
+lib = { slow = "build/rs_tile/views/rs_tile_ss.lib", typical = "build/rs_tile/views/rs_tile_tt.lib", fast = "build/rs_tile/views/rs_tile_ff.lib" }
 
 # POWER
 

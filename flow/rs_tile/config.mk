@@ -58,3 +58,6 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
 export TILE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/grt.tcl

@@ -3,6 +3,7 @@ export PLATFORM = asap7
 
 VBUS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export VBUS_FLOW = $(VBUS_ROOT)/flow/vbus_decoder
+export FLOW_LIB = $(VBUS_ROOT)/flow/lib
 export TILE_VIEWS = $(VBUS_ROOT)/build/rs_tile/views
 
 # SOURCES
@@ -86,7 +87,12 @@ export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
 
+# The scan enable gets its tree and the memories leave the clock before the
+# tree is built. The chains are stitched and the memories joined to the
+# register tree after it.
+export PRE_CTS_TCL = $(VBUS_FLOW)/enable.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(VBUS_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
@@ -94,3 +100,6 @@ export HOLD_SLACK_MARGIN = 10
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(VBUS_FLOW)/final.tcl

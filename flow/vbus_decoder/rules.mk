@@ -18,6 +18,9 @@ TOP_ORFS := env -u MAKEFLAGS -u MFLAGS make --no-print-directory -f $(FLOW_HOME)
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
+# Detailed routing gets eight threads, a fixed count.
+TOP_ORFS_ROUTE := $(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS))
+
 TOP_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 # Liberty for the top's own sessions at SS: cells, the port driver, the
@@ -28,12 +31,6 @@ top_cell_libs = $(foreach vt,LVT SLVT,$(wildcard $(TOP_ASAP7_LIB)/asap7sc7p5t_*_
 TOP_LIBS_SS := $(call top_cell_libs,SS) \
 	$(TOP_ASAP7_LIB)/fakeregfile_128x64.lib $(TOP_ASAP7_LIB)/fakeram_256x64.lib \
 	$(TOP_TILE_VIEWS)/rs_tile_ss.lib
-
-# The tile flow writes its views at SS and FF. Sign-off also times and powers
-# the top at TT, so the top writes the tile's TT view itself, with the tile's
-# own script, database, constraints and wire model.
-TOP_TILE_PLACED := build/rs_tile/results/asap7/rs_tile/base/3_place.odb
-TOP_TILE_TYPICAL := $(TOP_WORK)/tile_views/rs_tile_tt.lib
 
 # STAGE KEYS
 # As for the tile, a stage is rerun when the hash of its inputs differs from
@@ -47,8 +44,11 @@ TOP_TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null)
 
 TOP_SYNTH_KEY := $(call top_text_hash,$(call top_hash,$(TOP_RTL) designs/vbus_decoder.json flow/vbus_decoder/config.mk flow/vbus_decoder/synth.tcl flow/vbus_decoder/scan.tcl flow/lib/scan.tcl constraints/vbus_decoder_func.sdc $(TOP_TILE_VIEWS)/rs_tile.lef $(TOP_TILE_VIEWS)/rs_tile_*.lib) $(TOP_ORFS) $(TOP_TOOLS))
 TOP_FLOORPLAN_KEY := $(call top_text_hash,$(TOP_SYNTH_KEY) $(call top_hash,flow/vbus_decoder/setup.tcl flow/vbus_decoder/pins.tcl flow/vbus_decoder/macros.tcl flow/vbus_decoder/floorplan.tcl flow/vbus_decoder/pdn.tcl))
-TOP_TILE_TYPICAL_KEY := $(call top_text_hash,$(call top_hash,$(TOP_TILE_PLACED) $(TOP_TILE_VIEWS)/rs_tile_views.sdc flow/lib/views.tcl flow/lib/session.tcl flow/rs_tile/setup.tcl) $(TOP_TOOLS))
 TOP_PLACE_KEY := $(call top_text_hash,$(TOP_FLOORPLAN_KEY) $(call top_hash,flow/vbus_decoder/parasitics.tcl flow/vbus_decoder/eco.tcl))
+TOP_CTS_KEY := $(call top_text_hash,$(TOP_PLACE_KEY) $(call top_hash,flow/lib/stitch.tcl flow/lib/chain.tcl flow/vbus_decoder/enable.tcl flow/vbus_decoder/clock.tcl))
+TOP_GRT_KEY := $(call top_text_hash,grt $(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call top_text_hash,route $(TOP_GRT_KEY) $(TOP_ORFS_ROUTE))
+TOP_FINAL_KEY := $(call top_text_hash,final $(TOP_ROUTE_KEY) $(call top_hash,flow/vbus_decoder/final.tcl))
 
 # Runs command $(3) for stage $(1) unless key $(2) matches, in which case the
 # stage's results $(4) get a fresh date in their own order.
@@ -63,10 +63,10 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-views-check top-tile-typical top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-scan top-final-targets top-pictures top-views-check top-clean
 
 top-views-check:
-	@test -f $(TOP_TILE_VIEWS)/rs_tile.lef -a -f $(TOP_TILE_VIEWS)/rs_tile_ss.lib -a -f $(TOP_TILE_VIEWS)/rs_tile_ff.lib || \
+	@test -f $(TOP_TILE_VIEWS)/rs_tile.lef -a -f $(TOP_TILE_VIEWS)/rs_tile_ss.lib -a -f $(TOP_TILE_VIEWS)/rs_tile_ff.lib -a -f $(TOP_TILE_VIEWS)/rs_tile_tt.lib || \
 	  { echo "The top's floorplan needs the tile's views in $(TOP_TILE_VIEWS): run make tile-views."; exit 1; }
 
 # SYNTHESIS
@@ -107,14 +107,66 @@ top-place: top-floorplan
 	@test -s $(TOP_REPORTS)/3_congestion.rpt || { echo "The congestion report failed: see $(TOP_REPORTS)/3_congestion.log"; exit 1; }
 	@grep -E '^(setup|hold|utilization|feeder|south_band|overflow)' $(TOP_REPORTS)/3_timing.rpt $(TOP_REPORTS)/3_feeder.rpt $(TOP_REPORTS)/3_congestion.rpt
 
-# TILE VIEW AT TT
-top-tile-typical: top-views-check
-	$(call top_stage,tile_typical,$(TOP_TILE_TYPICAL_KEY),\
-	  mkdir -p $(TOP_WORK)/tile_views && \
-	  LIBS="$(call top_cell_libs,TT)" RC_TCL=flow/rs_tile/setup.tcl CORNER=tt ODB=$(TOP_TILE_PLACED) \
-	    SDC=$(TOP_TILE_VIEWS)/rs_tile_views.sdc OUT=$(TOP_WORK)/tile_views \
-	    $(TOP_OPENROAD) flow/lib/views.tcl > $(TOP_WORK)/tile_views/views_tt.log,\
-	  $(TOP_TILE_TYPICAL))
+# Timing of a saved database at both corners, one session each.
+TOP_LIBS_FF := $(call top_cell_libs,FF) \
+	$(TOP_ASAP7_LIB)/fakeregfile_128x64.lib $(TOP_ASAP7_LIB)/fakeram_256x64.lib \
+	$(TOP_TILE_VIEWS)/rs_tile_ff.lib
+top_report = LIBS="$(TOP_LIBS_SS)" RC_TCL=flow/vbus_decoder/parasitics.tcl ODB=$(1) SDC=constraints/vbus_decoder_func.sdc CLOCK_TREE=1 $(2) \
+	  OUT=$(TOP_REPORTS)/$(3)_timing_ss.rpt $(TOP_OPENROAD) flow/lib/report.tcl > $(TOP_REPORTS)/$(3)_timing_ss.log && \
+	LIBS="$(TOP_LIBS_FF)" RC_TCL=flow/vbus_decoder/parasitics.tcl ODB=$(1) SDC=constraints/vbus_decoder_func.sdc CLOCK_TREE=1 $(2) \
+	  OUT=$(TOP_REPORTS)/$(3)_timing_ff.rpt $(TOP_OPENROAD) flow/lib/report.tcl > $(TOP_REPORTS)/$(3)_timing_ff.log && \
+	grep -H -E '^(setup|hold|utilization)' $(TOP_REPORTS)/$(3)_timing_ss.rpt $(TOP_REPORTS)/$(3)_timing_ff.rpt
+
+# CLOCK TREE
+TOP_CTS := $(TOP_RESULTS)/4_cts.odb
+TOP_CTS_RUN = $(TOP_ORFS) do-cts && \
+	{ grep -E 'FLW-09(43|44|45)|RSZ-00(32|38)' $(TOP_WORK)/logs/asap7/vbus_decoder/base/4_1_cts.log || true; } && \
+	$(call top_report,$(TOP_CTS),,4)
+
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_KEY),$(TOP_CTS_RUN),\
+	  $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CTS))
+
+# ROUTING
+# As for the tile, detailed routing starts only from a global route without
+# overflow and within 50 ps of setup at SS.
+TOP_GRT := $(TOP_RESULTS)/5_1_grt.odb
+TOP_GRT_RUN = $(TOP_ORFS) do-5_1_grt && \
+	grep -E 'Total +[0-9]' $(TOP_WORK)/logs/asap7/vbus_decoder/base/5_1_grt.log | tail -1 && \
+	$(call top_report,$(TOP_GRT),,5_1) && \
+	awk '/^setup_wns_ps/ && $$2 < -50 { print "setup WNS " $$2 " ps at SS after global routing"; failed = 1 } \
+	  END { exit failed }' $(TOP_REPORTS)/5_1_timing_ss.rpt
+
+top-grt: top-cts
+	$(call top_stage,grt,$(TOP_GRT_KEY),$(TOP_GRT_RUN),\
+	  $(TOP_RESULTS)/route.guide $(TOP_RESULTS)/5_1_grt.sdc $(TOP_GRT))
+
+top-route: top-grt
+	$(call top_stage,route,$(TOP_ROUTE_KEY),$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+	  $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route.odb)
+
+# FINISHING
+TOP_FINAL := $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_RUN = $(TOP_ORFS) do-finish do-gds && \
+	$(call top_report,$(TOP_FINAL),RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,6)
+
+top-final: top-route
+	$(call top_stage,final,$(TOP_FINAL_KEY),$(TOP_FINAL_RUN),\
+	  $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL) $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds)
+
+# Shift through all nine chains, the tiles' four among them.
+top-scan: top-final tile-final
+	scripts/scan_flush $(TOP_RESULTS)/6_final.v --top vbus_decoder --tile-netlist build/rs_tile/results/asap7/rs_tile/base/6_final.v
+
+# PICTURES
+top-pictures: top-final
+	mkdir -p $(TOP_WORK)/pictures
+	ODB=$(TOP_FINAL) OUT=$(TOP_WORK)/pictures/top_routed.png RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -gui flow/lib/snapshot.tcl > $(TOP_WORK)/pictures/top_routed.log
+
+# SLVT share of the top's own cells.
+top-final-targets: top-final
+	ODB=$(TOP_FINAL) $(TOP_OPENROAD) scripts/vt_share.tcl
 
 top-clean:
 	rm -rf $(TOP_WORK)
