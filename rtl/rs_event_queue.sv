@@ -97,7 +97,7 @@ module rs_event_queue
   gf_t high_power_q;
   gf_t magnitude_a_q;
   gf_t magnitude_b_q;
-  logic [3:0][7:0] syndrome_q;
+  logic [1:0][3:0][7:0] syndrome_q;   // one copy for each half of the entries
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -116,7 +116,7 @@ module rs_event_queue
     high_power_q <= high_power;
     magnitude_a_q <= magnitude_a;
     magnitude_b_q <= magnitude_b;
-    syndrome_q <= syndrome;
+    syndrome_q <= {2{syndrome}};
   end
 
   // BEAT INDEX
@@ -139,7 +139,7 @@ module rs_event_queue
   // An entry holds the four transfers of a record, or the one or two of a correction.
   gf_t low_magnitude;
   gf_t high_magnitude;
-  logic [63:0] new_entry;
+  logic [31:0] new_entry;
 
   assign low_magnitude = gf_mul(magnitude_a_q, low_power_q) ^ magnitude_b_q;
   assign high_magnitude = gf_mul(magnitude_a_q, high_power_q) ^ magnitude_b_q;
@@ -152,7 +152,6 @@ module rs_event_queue
       new_entry[15:0] = {1'b0, ~stage_two_q, low_position_q, low_magnitude};
       new_entry[31:16] = {2'b01, high_position_q, high_magnitude};
     end
-    new_entry[63:32] = syndrome_q;
   end
 
   // QUEUE CONTROL
@@ -321,7 +320,7 @@ module rs_event_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= new_entry;
+      entry_q <= {syndrome_q[2 * k / EVENT_DEPTH], new_entry};
     end
 
     for (genvar w = 0; w < 4; w++) begin : g_word

@@ -1,9 +1,8 @@
 set limit 24   ;# sink pins allowed for each register, buffers counted through
 
 # REGISTERS
-# Syndrome and locator registers of every stage, by name. The event stage's
-# syndrome register takes the name of the queue entry that it feeds.
-set patterns {*syndrome*_q* *lambda*_q* u_event_queue/new_entry*}
+# Syndrome and locator registers of every stage, by name.
+set patterns {*syndrome*_q* *lambda*_q*}
 
 foreach lib $::env(LIBS) {
   read_liberty $lib

@@ -2,15 +2,13 @@ set window_ps 150.0   ;# stage balance target at SS
 
 # STAGES
 # A stage is found by the registers at its end, and its worst path is the one
-# with the least setup slack into them. The data delay line is left out. The
-# event stage's syndrome register takes the name of the queue entry that it
-# feeds.
+# with the least setup slack into them. The data delay line is left out.
 set stages {
   T2 {u_syndrome/*}
   T3 {u_key_equation/*}
   T4 {u_root_search/*}
   T5 {u_correct/out_* u_event_queue/stage_* u_event_queue/low_* u_event_queue/high_*
-      u_event_queue/magnitude_* u_event_queue/new_entry*}
+      u_event_queue/magnitude_* u_event_queue/syndrome_q*}
 }
 
 foreach lib $::env(LIBS) {
