@@ -464,9 +464,11 @@ rest:
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
 levels, the model's tests and a check that the committed vectors match the
-generator, the tile flow through global placement, ``signoff run --early`` on
-each level, and the floorplan and scan script. The full rebuild with every
-check runs outside CI.
+generator, the proof of the tile's surviving mutant, the tile flow through
+global placement, ``signoff run --early`` on each level, and the floorplan
+and scan script. ``make signoff`` rebuilds both levels to GDS, runs the
+sign-off command at each and the scripts above beside it. It runs outside
+CI.
 
 Known gaps of the benches, from their runs and from reading them:
 

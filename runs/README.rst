@@ -70,8 +70,41 @@ Figures that rest on the memories' typical-only views are estimates.
      - 714 (unfinished)
      - 17,876 cells, 68.9%
 
+   * - R6
+     - ``rs_tile``
+     - RTL of 19438b9, flow of 9f7d8b8
+     - GDS and whole sign-off (record row missing)
+     - +27.2 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0
+     - 16,671 cells, 69.0%
+   * - R7
+     - ``vbus_decoder``
+     - 9f7d8b8 and after, R6's tile views
+     - clock tree, seven versions; global route without hold repair
+     - -164.2 (global route)
+     - -450.8
+     - -156.9 (no hold repair)
+     - 0
+     -
+     - 42.2% after the tree
+   * - R8
+     - ``rs_tile``
+     - abd297c
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +33.8 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 16,913 cells, 69.0%
+
 The records:
 
 - R1, R2 and R4, `the tile through placement <tile_trial.rst>`_
 - R3, `the top through placement <top_trial.rst>`_
 - R5, `the tile's clock tree and routing, first attempt <tile_backend.rst>`_
+- R6 and R8, `the tile's full passes <tile_full_pass.rst>`_
+- R7, `the top's clock tree <top_clock_tree.rst>`_

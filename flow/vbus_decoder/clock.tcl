@@ -78,30 +78,57 @@ set register_root [$block findNet core_clk]
 lassign [tree_nets $register_root] register_parents register_leaves
 
 # MEMORY CLOCK PINS
-# Each memory pin joins the leaf nearest to it under its own clock net, the
-# gated clock of its update unit or core_clk itself.
+# A memory's clock pins (25 fF each) on a register leaf made that leaf 180 ps
+# slow, and a buffer for each memory on the net above the leaves made six
+# memories share one net and delayed its registers by 200 ps. Each memory
+# therefore gets a buffer of its own beside its pins, driven from the leaf
+# nearest to it under its own clock net (core_clk or the gated clock of its
+# update unit), and arrives about one buffer after that leaf's registers.
+set memory_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set memory_nets [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry name pin_name root_name
   if {$pin_name eq "core_clk"} continue
-  set root [$block findNet $root_name]
-  if {$root eq "NULL"} {
-    utl::error FLW 946 "The clock net $root_name of $name/$pin_name is gone after the tree."
+  set memory [$block findInst $name]
+  set pin [$memory findITerm $pin_name]
+  if {![dict exists $memory_nets $name]} {
+    set root [$block findNet $root_name]
+    if {$root eq "NULL"} {
+      utl::error FLW 946 "The clock net $root_name of $name/$pin_name is gone after the tree."
+    }
+    lassign [pin_center $pin] x y
+    lassign [tree_nets $root] parents leaves
+    lassign [nearest_net $leaves $x $y] leaf distance
+    if {$leaf eq "NULL"} {
+      utl::error FLW 947 "No register leaf under $root_name for $name/$pin_name."
+    }
+    set source $leaf
+    set box [$memory getBBox]
+    if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+      set buffer_x [expr {[$box xMax] + 1000}]
+    } else {
+      set buffer_x [expr {[$box xMin] - 1000 - [$memory_master getWidth]}]
+    }
+    set buffer [odb::dbInst_create $block $memory_master "${name}_clock_buffer"]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    dict set memory_nets $name $net
+    utl::info FLW 945 "$name clock buffer on leaf [$leaf getName] under $root_name."
   }
-  set pin [[$block findInst $name] findITerm $pin_name]
-  lassign [pin_center $pin] x y
-  lassign [nearest_net [lindex [tree_nets $root] 1] $x $y] net distance
-  if {$net eq "NULL"} {
-    utl::error FLW 947 "No register leaf under $root_name for $name/$pin_name."
-  }
-  $pin connect $net
-  utl::info FLW 945 "$name $pin_name on [$net getName] under $root_name, [format %.1f [expr {$distance / 1000.0}]] um from its driver."
+  $pin connect [dict get $memory_nets $name]
 }
 
 # TILE CLOCK PINS
 # A tile's registers must arrive with the top's, so its clock pin must see the
 # registers' mean less the tile's own insertion delay, as its slow view gives
-# it. The pin joins the latest tree net within 100 um that is not later than
-# that, and buffers beside the pin make up the rest to within 10 ps.
+# it. The pin joins the tree net that reaches it nearest that target from
+# below, through repeaters every 80 um, and buffers beside the pin make up
+# the rest to within 10 ps. A tile that no net can reach in time is left late
+# and reported.
 set view [open $::env(TILE_VIEWS)/rs_tile_ss.lib]
 set text [read $view]
 close $view
@@ -127,52 +154,88 @@ utl::info FLW 950 [format "Register mean %.1f ps, tile insertion %.1f ps, tile p
 
 set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set row_height [$delay_master getHeight]
+
+proc place_clock_buffer {name master x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Puts buffer between the pin and the net that drives it.
+proc insert_before {pin buffer net_name} {
+  set source [$pin getNet]
+  set delayed [odb::dbNet_create [ord::get_db_block] $net_name]
+  $delayed setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $delayed
+  $pin connect $delayed
+}
+
 foreach entry $::macro_clock_pins {
   lassign $entry name pin_name root_name
   if {$pin_name ne "core_clk"} continue
   set tile [$block findInst $name]
   set pin [$tile findITerm $pin_name]
   lassign [pin_center $pin] x y
+  set y [expr {$y - 2 * $row_height}]
+
+  # The net whose arrival plus its repeated wire comes nearest the target from
+  # below, else the least late. BUFx12f every 80 um took 0.48 ps/um on the
+  # top's tree at SS, BUFx4 every 40 um 1.05.
   set best "NULL"
   dict for {net parent} $register_parents {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [$driver findITerm Y] eq "NULL"} continue
     set box [$driver getBBox]
     set distance [expr {double(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / $dbu}]
-    if {$distance > 100.0} continue
+    if {$distance > 450.0} continue
     set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-    set early [expr {$arrival <= $target}]
-    if {$best eq "NULL" || ($early && (!$best_early || $arrival > $best_arrival)) ||
-        (!$early && !$best_early && $arrival < $best_arrival)} {
+    set reach [expr {$arrival + 0.5 * $distance}]
+    set score [expr {$reach <= $target ? $target - $reach : 1000.0 + $reach - $target}]
+    if {$best eq "NULL" || $score < $best_score} {
       set best $net
+      set best_score $score
       set best_arrival $arrival
-      set best_early $early
+      set best_box $box
+      set best_distance $distance
     }
   }
   if {$best eq "NULL"} {
-    utl::error FLW 951 "No clock net within 100 um of $name/$pin_name."
+    utl::error FLW 951 "No clock net within 450 um of $name/$pin_name."
   }
   $pin connect $best
 
+  # Repeaters every 80 um along the way, the pin last.
+  set steps [expr {int(ceil($best_distance / 80.0))}]
+  set start_x [$best_box xMin]
+  set start_y [$best_box yMin]
   set buffers 0
+  for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set buffer [place_clock_buffer "${name}_clock_repeater_$step" $repeater_master \
+      [expr {round($start_x + ($x - $start_x) * $fraction)}] [expr {round($start_y + ($y - $start_y) * $fraction)}]]
+    insert_before $pin $buffer "${name}_clock_repeated_$step"
+    incr buffers
+  }
+
+  # Delay buffers beside the pin up to the target.
   estimate_parasitics -placement
   set arrival [get_property [get_pins $name/$pin_name] arrival_max_rise]
-  while {$arrival < $target - 10.0 && $buffers < 16} {
-    set source [$pin getNet]
-    set buffer [odb::dbInst_create $block $delay_master "${name}_clock_delay_$buffers"]
-    $buffer setLocation [expr {$x - 2 * [$delay_master getWidth] * ($buffers % 8)}] [expr {$y - 2 * [$delay_master getHeight] - 2 * [$delay_master getHeight] * ($buffers / 8)}]
-    $buffer setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block "${name}_clock_delayed_$buffers"]
-    $delayed setSigType CLOCK
-    $pin disconnect
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $delayed
-    $pin connect $delayed
-    incr buffers
+  set delays 0
+  while {$arrival < $target - 10.0 && $delays < 16} {
+    set buffer [place_clock_buffer "${name}_clock_delay_$delays" $delay_master \
+      [expr {$x - 2 * [$delay_master getWidth] * ($delays % 8)}] [expr {$y - 2 * $row_height * ($delays / 8)}]]
+    insert_before $pin $buffer "${name}_clock_delayed_$delays"
+    incr delays
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/$pin_name] arrival_max_rise]
   }
-  utl::info FLW 952 [format "%s on %s at %.1f ps, with %d delay buffers %.1f ps." $name [$best getName] $best_arrival $buffers $arrival]
+  utl::info FLW 952 [format "%s on %s at %.1f ps, %.1f um away, with %d repeaters and %d delay buffers: %.1f ps." \
+    $name [$best getName] $best_arrival $best_distance $buffers $delays $arrival]
 }
 global_connect
 detailed_placement
@@ -188,6 +251,12 @@ read_sdc $::env(VBUS_SDC)
 estimate_parasitics -placement
 
 # REPAIR ROUND
-repair_timing_helper
+# TOP_HOLD_REPAIR=0 repairs setup only, for a layout that reaches GDS while
+# hold repair cannot finish (R7).
+if {$::env(TOP_HOLD_REPAIR)} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 estimate_parasitics -placement

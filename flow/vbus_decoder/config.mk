@@ -95,11 +95,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(VBUS_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
+export TOP_HOLD_REPAIR ?= 1
 
 # ROUTING
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Without hold repair at the tree, global route repairs nothing either.
+ifeq ($(TOP_HOLD_REPAIR),0)
+export SKIP_INCREMENTAL_REPAIR = 1
+endif
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(VBUS_FLOW)/final.tcl

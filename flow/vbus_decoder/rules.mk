@@ -11,15 +11,19 @@ TOP_TILE_VIEWS := build/rs_tile/views
 # driver of the constraints.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
+# Hold repair at the tree and global route, 0 to leave it out (see R7).
+TOP_HOLD_REPAIR ?= 1
+
 TOP_ORFS := env -u MAKEFLAGS -u MFLAGS make --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/vbus_decoder/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_WORK) \
 	TILE_VIEWS=$(CURDIR)/$(TOP_TILE_VIEWS) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_ORFS_BACK := $(TOP_ORFS) TOP_HOLD_REPAIR=$(TOP_HOLD_REPAIR)
 
 # Detailed routing gets eight threads, a fixed count.
-TOP_ORFS_ROUTE := $(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS))
+TOP_ORFS_ROUTE := $(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS_BACK))
 
 TOP_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
@@ -45,7 +49,7 @@ TOP_TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null)
 TOP_SYNTH_KEY := $(call top_text_hash,$(call top_hash,$(TOP_RTL) designs/vbus_decoder.json flow/vbus_decoder/config.mk flow/vbus_decoder/synth.tcl flow/vbus_decoder/scan.tcl flow/lib/scan.tcl constraints/vbus_decoder_func.sdc $(TOP_TILE_VIEWS)/rs_tile.lef $(TOP_TILE_VIEWS)/rs_tile_*.lib) $(TOP_ORFS) $(TOP_TOOLS))
 TOP_FLOORPLAN_KEY := $(call top_text_hash,$(TOP_SYNTH_KEY) $(call top_hash,flow/vbus_decoder/setup.tcl flow/vbus_decoder/pins.tcl flow/vbus_decoder/macros.tcl flow/vbus_decoder/floorplan.tcl flow/vbus_decoder/pdn.tcl))
 TOP_PLACE_KEY := $(call top_text_hash,$(TOP_FLOORPLAN_KEY) $(call top_hash,flow/vbus_decoder/parasitics.tcl flow/vbus_decoder/eco.tcl))
-TOP_CTS_KEY := $(call top_text_hash,$(TOP_PLACE_KEY) $(call top_hash,flow/lib/stitch.tcl flow/lib/chain.tcl flow/vbus_decoder/enable.tcl flow/vbus_decoder/clock.tcl))
+TOP_CTS_KEY := $(call top_text_hash,$(TOP_PLACE_KEY) $(TOP_ORFS_BACK) $(call top_hash,flow/lib/stitch.tcl flow/lib/chain.tcl flow/vbus_decoder/enable.tcl flow/vbus_decoder/clock.tcl))
 TOP_GRT_KEY := $(call top_text_hash,grt $(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call top_text_hash,route $(TOP_GRT_KEY) $(TOP_ORFS_ROUTE))
 TOP_FINAL_KEY := $(call top_text_hash,final $(TOP_ROUTE_KEY) $(call top_hash,flow/vbus_decoder/final.tcl))
@@ -119,7 +123,7 @@ top_report = LIBS="$(TOP_LIBS_SS)" RC_TCL=flow/vbus_decoder/parasitics.tcl ODB=$
 
 # CLOCK TREE
 TOP_CTS := $(TOP_RESULTS)/4_cts.odb
-TOP_CTS_RUN = $(TOP_ORFS) do-cts && \
+TOP_CTS_RUN = $(TOP_ORFS_BACK) do-cts && \
 	{ grep -E 'FLW-09(43|44|45)|RSZ-00(32|38)' $(TOP_WORK)/logs/asap7/vbus_decoder/base/4_1_cts.log || true; } && \
 	$(call top_report,$(TOP_CTS),,4)
 
@@ -129,12 +133,14 @@ top-cts: top-place
 
 # ROUTING
 # As for the tile, detailed routing starts only from a global route without
-# overflow and within 50 ps of setup at SS.
+# overflow and within 50 ps of setup at SS, unless TOP_ROUTE_GATE_PS says
+# otherwise for a run that must reach GDS first (R7).
+TOP_ROUTE_GATE_PS ?= -50
 TOP_GRT := $(TOP_RESULTS)/5_1_grt.odb
-TOP_GRT_RUN = $(TOP_ORFS) do-5_1_grt && \
+TOP_GRT_RUN = $(TOP_ORFS_BACK) do-5_1_grt && \
 	grep -E 'Total +[0-9]' $(TOP_WORK)/logs/asap7/vbus_decoder/base/5_1_grt.log | tail -1 && \
 	$(call top_report,$(TOP_GRT),,5_1) && \
-	awk '/^setup_wns_ps/ && $$2 < -50 { print "setup WNS " $$2 " ps at SS after global routing"; failed = 1 } \
+	awk '/^setup_wns_ps/ && $$2 < $(TOP_ROUTE_GATE_PS) { print "setup WNS " $$2 " ps at SS after global routing"; failed = 1 } \
 	  END { exit failed }' $(TOP_REPORTS)/5_1_timing_ss.rpt
 
 top-grt: top-cts
@@ -147,7 +153,7 @@ top-route: top-grt
 
 # FINISHING
 TOP_FINAL := $(TOP_RESULTS)/6_final.odb
-TOP_FINAL_RUN = $(TOP_ORFS) do-finish do-gds && \
+TOP_FINAL_RUN = $(TOP_ORFS_BACK) do-finish do-gds && \
 	$(call top_report,$(TOP_FINAL),RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,6)
 
 top-final: top-route

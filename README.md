@@ -11,39 +11,44 @@ counters in eight 128x64 register files, uncorrectable codewords go to a
 hardened in ASAP7 at 1.0 GHz as eight copies of the decoder tile `rs_tile`
 and a top level.
 
-![Top level after placement (R3): macros at the west end, the tile row, the south band below it](runs/pictures/top_placed.png)
+![Routed tile (R8): 16,913 cells on 90.3 x 45.1 um, M2 to M6](runs/pictures/tile_routed.png)
 
-The design is not signed off. It has been taken through placement at both
-levels. The tile's figures come from run R4 at commit 19438b9 and the top's
-from run R3 at commit d9e831a (see runs/). R3 was placed with the views of
-the tile before its event port was registered.
+The tile `rs_tile` is signed off: run R8 of the RTL of commit abd297c went
+from synthesis to GDS and `signoff run signoff/rs_tile.toml` ended in
+SIGNOFF PASS. The top is not. Its clock tree is built, but hold repair at the
+tree cannot finish and setup misses on the event ports of the far tiles
+(R7), so it has no routed database on record yet. Tile figures come from R8
+(abd297c), the top's from R7 (the flow of this commit on R6's tile views).
+See runs/.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | tile +89.6 ps, top +20.5 ps WNS (placed, estimated wires) | R4, R3 |
-| hold at FF | met | tile +41.8 ps, top +11.9 ps (ideal clocks) | R4, R3 |
-| management clock | 500 MHz, asynchronous | constrained; crossings bounded, met at placement | R3 |
+| core clock, setup at SS | 1.0 GHz | tile +33.8 ps (sign-off, extracted); top -164.2 ps after its clock tree (estimated wires) | R8, R7 |
+| hold | met at every corner | tile +7.8 ps at FF (sign-off); top -187.8 ps at SS, -156.9 ps at FF before hold repair | R8, R7 |
+| management clock | 500 MHz, asynchronous | constrained; crossings bounded | R3 |
 | throughput | one beat per cycle | 1.0 beats per cycle | bench test=workload |
 | latency | at most 14 cycles, the same for every codeword | 6 cycles, spread 0 | every top bench run |
 | results against the reference model | bit-exact | every cycle of 12 top and 5 tile runs | bench |
-| stage balance (requirement 4) | within 150 ps of the tile's worst path | T2 55.8, T3 4.6, T4 2.6, T5 0 ps behind | R4 (placed) |
-| sink pins of syndrome and locator registers (requirement 5) | at most 24 | 24 | R4 (placed) |
-| SLVT share | at most 35% per level | tile 1.5%, top 11.5% | R4, R3 |
-| tile outline | 2:1 at 62% starting utilization | 89.9 x 44.8 um, 62.4% before and 64.6% after placement | R4 |
+| stage balance (requirement 4) | within 150 ps of the tile's worst path | T2 39.4, T3 17.9, T4 10.5, T5 10.3 ps behind | R8 (routed) |
+| sink pins of syndrome and locator registers (requirement 5) | at most 24 | 21 (R6 had 25 and failed) | R8 (routed) |
+| SLVT share | at most 35% per level | tile 3.6%, top 11.5% | R8, R3 |
+| tile outline | 2:1 at 62% starting utilization | 90.3 x 45.1 um, 69.0% before fill | R8 |
+| tile clock | sign-off clock check | insertion 225 ps SS, 129 ps FF; skew 51.6 ps; slew 23.2 ps | R8 |
 | top channels | at most 10 um | 5.4 um | R3 |
-| south band routing | no overflow | 0 overflowed gcells, peak 100% | R3 global route |
-| static IR drop | 0.5% tile, 2.5% top | not yet run | |
-| sign-off | SIGNOFF PASS at both levels | not yet run whole, so signoff/pending has no rows yet; CI runs lock, design, bench, coverage and mutants, which pass | CI |
+| south band routing | no overflow | 0 overflow at the top's global route, 17.3% used | R7 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.23%; top not yet run | R8 |
+| power | | tile 5.19 mW at TT with the workload's activity | R8 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top not run | R8 |
 
-Cells: the tile has 14,479 logic cells (15,188 with buffers and ties) after
-synthesis and 15,437 after placement (R4). The plan estimated 25,000. The queue
+Cells: the tile has 14,607 cells after synthesis (13,949 logic cells, 3,421
+flops) and 16,913 after routing (R8). The plan estimated 25,000. The queue
 was set to the largest allowed depth of 24 entries, and the planned size is
 corrected to the synthesized one rather than padded. The top's own logic is
 about 19,400 cells after synthesis and 32,471 after placement with the
-feeder rows' buffers. So about 156,000 cells are placed in all, against the
-216,000 first estimated.
+feeder rows' buffers (R3). So about 168,000 cells are placed in all, against
+the 216,000 first estimated.
 
 ## What is closed and what is open
 
@@ -54,18 +59,33 @@ Closed:
 - The reference model with its tests, and the generated vectors.
 - The RTL of both levels at full size, with the testbenches, which pass
   design, bench, coverage and mutants at both levels.
-- Both levels placed at 1.0 GHz within a few picoseconds at SS.
+- The tile, signed off at 1.0 GHz (R8): routed with no violation, GDS, and
+  every check of the sign-off command passed. Its project checks pass on the
+  routed tile: stage balance, sink pins, SLVT share and the scan flush of its
+  four chains.
+- The tile's surviving mutant is proved equivalent
+  (`scripts/prove_mutant_key_equation`, run in CI).
 
 Open:
 
-- Routing, GDS and a whole sign-off run at both levels. The tile's clock
-  tree and global route are done (R5, +13.6 ps at SS, no overflow), but its
-  detailed routing was stopped at 714 violations after 73 minutes.
-- Scan chains are stitched in the tile (four chains, flushed by
-  `scripts/scan_flush` on the global-routed netlist), not yet at the top.
-- Flat timing of the top with all eight tiles, IR drop, power.
-- Two mutants survive in the benches (listed in doc/plan.rst, section
-  Verification).
+- The top: its clock tree (runs/top_clock_tree.rst). With the tiles and
+  memories joined to the tree by arrival, every tile's clock pin lands
+  within 10 ps of its target, but the tree's late leaves in the west end,
+  the memories' inputs and the 2,304 feeder inputs need more hold buffers
+  than repair may insert (RSZ-0060 at 9,102). A run without hold repair is
+  being routed to reach a first GDS. No top GDS, whole top sign-off, IR drop
+  or flat timing is on record yet, so signoff/pending has no top rows.
+- `event_ready` into tiles 6 and 7 misses setup by up to 164 ps at SS: the
+  ready path runs up to 800 um from the west end in one cycle. This needs an
+  RTL change, so RTL freeze is not declared.
+- The top must be placed again with R8's tile views, since the tile's core
+  grew by 0.3 um.
+- One mutant survives at the top (an inverted write clock of one counter
+  memory, listed in doc/plan.rst, section Verification).
+- `make signoff` (the full rebuild with the sign-off command and the
+  project's checks: flat timing, the scan flush of all nine chains, the
+  final-tile targets, the four-state check) is written; it has not run end to
+  end, because the top does not pass its clock tree stage.
 
 ## Building
 
@@ -85,6 +105,10 @@ vectors match the generator, the tile flow through global placement with
 top's synthesis with `signoff --early` on its netlist.
 
 Other targets: `make tile-place`, `make tile-cts`, `make tile-grt`,
-`make tile-final`, `make tile-views`, `make tile-targets` (requirements 4
-and 5 and the SLVT share), `make tile-scan` (scan flush), `make top-place`,
-`make check-x` (the four-state reset check). Results go to build/, which is not committed.
+`make tile-final`, `make tile-views` (SS, FF and TT, a session each),
+`make tile-targets` and `make tile-final-targets` (requirements 4 and 5 and
+the SLVT share), `make tile-scan` (scan flush), `make top-place`,
+`make top-cts`, `make top-route`, `make top-final`, `make top-scan`,
+`make flat-timing`, `make check-x` (the four-state reset check) and
+`make signoff` (everything, outside CI). Results go to build/, which is not
+committed.
