@@ -62,11 +62,11 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # The scan outputs are read only in shift, and chains 0 to 3 leave tile 7 at
 # the east end for ports at the west end. In functional operation they keep
-# a full cycle from their last register, and chain 8 the management link's
-# budget.
+# all but 50 ps of the cycle from their last register, and chain 8 the
+# management link's budget.
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -max 50 $core_scan_out
 set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[8]}]
 set_output_delay {*}$mgmt_outside -max 1000 [get_ports {scan_out[8]}]
 

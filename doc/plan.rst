@@ -498,4 +498,6 @@ Risks
   utilization, and with them the stage balance once placed delays are known.
 - ``event_ready`` of tile 7 is decided at the west end and crosses about
   900 um of the north band in the same cycle, so it has the tightest budget
-  at the top.
+  at the top. After the top's clock tree it misses setup by 164 ps at SS
+  into tiles 6 and 7 (run R7). The ready path needs a register stage or a
+  change of the transfer protocol, and RTL freeze waits for that change.

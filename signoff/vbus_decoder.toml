@@ -37,6 +37,16 @@ lef = "build/rs_tile/views/rs_tile.lef"
 gds = "build/rs_tile/results/asap7/rs_tile/base/6_final.gds"
 lib = { slow = "build/rs_tile/views/rs_tile_ss.lib", typical = "build/rs_tile/views/rs_tile_tt.lib", fast = "build/rs_tile/views/rs_tile_ff.lib" }
 
+# PORT BUDGETS
+# The scan outputs carry data only in shift. In functional operation chains 0
+# to 3 leave tile 7 at the east end for ports at the west end, so the ports
+# keep a budget of 50 ps outside the block there.
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.05]
+
 # POWER
 
 # Power bonds on M9: one point every 20 um along each strap of a rail. The
