@@ -88,6 +88,24 @@ Next
   (``*xp*`` in the barred cells), on the feeder inputs.
 - The ready path of the event ports.
 
-R7's last run leaves hold repair out (``TOP_HOLD_REPAIR=0``) to reach routing
-and a GDS for a first whole sign-off. That run had not finished routing when
-this record was written.
+R7's last run left hold repair out (``TOP_HOLD_REPAIR=0``) to reach routing
+for a first GDS. Its tree report gave -164.2 ps of setup (TNS -450.8 ps) and
+-187.8 ps of hold at SS, -156.9 ps of hold at FF. Global routing had no
+overflow, with 17.3% of the capacity used and 1,059,099 um of wire, and the
+detailed route was started over the stage's setup gate by
+``TOP_ROUTE_GATE_PS=-1000``. Its first iteration stood at 60% after 18
+minutes on 8 threads, with 4,484 violations and 22 GB of memory, and it was
+stopped there to leave time for the records of this pass. So the top has
+no GDS and no whole sign-off run yet.
+
+Scan
+----
+
+The chains of the seventh tree were flushed by ``scripts/scan_flush`` on its
+database with the tile netlist of R6 (Verilator, 326 s to build, 2 s to
+shift): chains 0 to 2 of 6,776 flops and chain 3 of 6,784 through the eight
+tiles, chains 4 to 7 of 1,293 to 1,294 top flops on ``core_clk`` and chain 8
+of 229 flops on ``mgmt_clk``, 32,514 flops in all. The four flops of the
+reset synchronizers stay outside the chains. An earlier flush found
+``scan_out[3:0]`` tied low, since the RTL did not connect tile 7's scan
+outputs; it does now.

@@ -18,7 +18,7 @@ from synthesis to GDS and `signoff run signoff/rs_tile.toml` ended in
 SIGNOFF PASS. The top is not. Its clock tree is built, but hold repair at the
 tree cannot finish and setup misses on the event ports of the far tiles
 (R7), so it has no routed database on record yet. Tile figures come from R8
-(abd297c), the top's from R7 (the flow of this commit on R6's tile views).
+(abd297c), the top's from R7 (the flow of 4b951a9 on R6's tile views).
 See runs/.
 
 ## Targets and results
@@ -72,9 +72,11 @@ Open:
   memories joined to the tree by arrival, every tile's clock pin lands
   within 10 ps of its target, but the tree's late leaves in the west end,
   the memories' inputs and the 2,304 feeder inputs need more hold buffers
-  than repair may insert (RSZ-0060 at 9,102). A run without hold repair is
-  being routed to reach a first GDS. No top GDS, whole top sign-off, IR drop
-  or flat timing is on record yet, so signoff/pending has no top rows.
+  than repair may insert (RSZ-0060 at 9,102). A run without hold repair
+  routed globally with no overflow, and its detailed route was stopped in its
+  first iteration. No top GDS, whole top sign-off, IR drop or flat timing is
+  on record yet, so signoff/pending has no top rows. The scan flush passed
+  through all nine chains (32,514 flops) on the top's tree database.
 - `event_ready` into tiles 6 and 7 misses setup by up to 164 ps at SS: the
   ready path runs up to 800 um from the west end in one cycle. This needs an
   RTL change, so RTL freeze is not declared.
@@ -100,7 +102,8 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the model's tests and a check that the committed
-vectors match the generator, the tile flow through global placement with
+vectors match the generator, the proof of the tile's surviving mutant, the
+tile flow through global placement with
 `signoff --early` on it and the floorplan and scan target check, and the
 top's synthesis with `signoff --early` on its netlist.
 
