@@ -13,7 +13,8 @@ detailed_placement
 
 # REGISTER TREE
 # Parent and leaves of every net of the core_clk register tree, found through
-# its buffers and inverters. A leaf drives flops.
+# its buffers. An inverter ends the walk, so that no macro is joined to a net
+# of the opposite phase. A leaf drives flops.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -37,7 +38,7 @@ proc tree_nets {root} {
       set master [[$inst getMaster] getName]
       if {[regexp {^(SDFH|DFF)} $master]} {
         incr flops
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             dict set parents [$output getNet] $net
