@@ -16,6 +16,7 @@
     "rtl/cnt_ram.sv",
     "rtl/log_ram.sv",
     "rtl/vbus_feeder.sv",
+    "rtl/event_slice.sv",
     "rtl/cnt_update.sv",
     "rtl/log_writer.sv",
     "rtl/cfg_unit.sv",

@@ -402,10 +402,29 @@ s and 1 to the flip count of each bit set in the magnitude.
 Update timing
 ^^^^^^^^^^^^^
 
-Each tile's update unit has a holding register H for one transfer, a write
-stage W and a bypass register B that holds the position and value of the word
-last written. ``event_ready`` is high in a cycle when H is empty or H moves on
-in that cycle. A transfer taken at E\ :sub:`c` is in H in cycle c + 1.
+Each tile's event port meets a register slice R at the top, and R feeds the
+tile's update unit. R has two entries, an output entry O and a second entry
+S, each empty or holding one transfer. The tile and its update unit stand up
+to 800 um apart, and R lets neither the ready nor a transfer cross that
+distance in the cycle that decides it.
+
+- The tile's ``event_ready`` is high in a cycle exactly when S is empty. It
+  depends on nothing else in that cycle.
+- The update unit is offered the transfer in O, when O is full.
+- At an edge where O is empty or the update unit takes O's transfer, O
+  receives S's transfer if S is full, else the tile's transfer if one is
+  taken at that edge, else becomes empty; S becomes empty.
+- At any other edge (O full and not taken), a transfer taken from the tile
+  goes to S.
+
+So R passes one transfer a cycle, keeps the tile's order, and delays each
+transfer by at least one cycle. Core reset empties O and S.
+
+The update unit has a holding register H for one transfer, a write stage W
+and a bypass register B that holds the position and value of the word last
+written. The update unit takes O's transfer in a cycle when H is empty or H
+moves on in that cycle. A transfer taken from O at E\ :sub:`c` is in H in
+cycle c + 1.
 
 Cycle c counts from the core domain's release from reset. The reserved read
 cycles are those with c mod 16 = 15. They belong to the configuration unit

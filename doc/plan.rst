@@ -496,8 +496,12 @@ Risks
   with it.
 - The syndrome trees and the locator broadcast across the tile's width at 62%
   utilization, and with them the stage balance once placed delays are known.
-- ``event_ready`` of tile 7 is decided at the west end and crosses about
-  900 um of the north band in the same cycle, so it has the tightest budget
-  at the top. After the top's clock tree it misses setup by 164 ps at SS
-  into tiles 6 and 7 (run R7). The ready path needs a register stage or a
-  change of the transfer protocol, and RTL freeze waits for that change.
+- ``event_ready`` of tile 7 was decided at the west end and crossed about
+  900 um of the north band in the same cycle. After the top's clock tree it
+  missed setup by 164 ps at SS into tiles 6 and 7 (run R7). Each event port
+  now meets a two-entry register slice at the top (``event_slice``), whose
+  ready to the tile comes from a register and whose output to the update
+  unit is registered too. Each crossing then has a whole cycle, transfers
+  still pass one a cycle, and each takes one cycle longer to reach its
+  update unit. The drop rates of the interface specification, section Event
+  rates, are unchanged in the model.

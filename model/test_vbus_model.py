@@ -1,4 +1,5 @@
 import random
+from collections import deque, namedtuple
 
 import pytest
 
@@ -6,6 +7,7 @@ import rs_code
 from tile_model import record_transfers
 from vbus_model import (
     TILES,
+    EventSlice,
     LogWriter,
     UpdateUnit,
     VbusModel,
@@ -51,14 +53,21 @@ class Bench:
         self.cycles = []
         self.in_reset = []
         self.readies = []
+        self.event_readies = []
         self.drops = []
+        self.events = []
+        self.slices = []
 
     def line(self, core_rst_n=1, valid=0, data=0):
-        self.drops.append([out.event_dropped for out in self.tile_outputs()])
+        outputs = self.tile_outputs()
+        self.drops.append([out.event_dropped for out in outputs])
+        self.events.append([out.event_data if out.event_valid else None for out in outputs])
+        self.slices.append([(item.output, item.second) for item in self.model.slices])
         self.in_reset.append(self.model.in_reset())
         self.cycles.append(self.model.cycle)
         self.seen.append(self.model.step(core_rst_n, valid, data))
         self.readies.append(list(self.model.readies))
+        self.event_readies.append(list(self.model.event_readies))
 
     def reset(self, count=RESET_LINES):
         for _ in range(count):
@@ -207,6 +216,7 @@ def test_bypass_serves_a_steady_lane(rng):
         assert unit.reserved_waits == 0
         assert unit.updates == 600
     assert all(all(ready) for ready in bench.readies[traffic:])
+    assert all(all(ready) for ready in bench.event_readies[traffic:])
     final = bench.model.final_state(0)
     for k in range(TILES):
         word = final[36 * k + 17]
@@ -239,6 +249,158 @@ def test_counter_word_saturates():
     assert twice & 0xFFFF == 0xFFFF
     assert (twice >> 22) & 0x3F == 1
     assert add_update(0, 0xFF) == 1 | sum(1 << (16 + 6 * b) for b in range(8))
+
+
+# EVENT SLICE
+
+Cycle = namedtuple("Cycle", "ready second_empty output_full from_tile to_unit")
+
+
+def always(_):
+    return True
+
+
+def drive_slice(cycles, values, offer=always, unit_ready=always):
+    """Run a slice between a tile that sends values in order and an update unit."""
+    event_slice = EventSlice()
+    pending = deque(values)
+    valid = False
+    trace = []
+    for n in range(cycles):
+        if not valid and pending and offer(n):
+            valid = True
+        ready = event_slice.ready()
+        from_tile = pending[0] if valid and ready else None
+        unit_takes = event_slice.output is not None and unit_ready(n)
+        to_unit = event_slice.output if unit_takes else None
+        trace.append(Cycle(ready, event_slice.second is None, event_slice.output is not None, from_tile, to_unit))
+        event_slice.edge(unit_takes, from_tile)
+        if from_tile is not None:
+            pending.popleft()
+            valid = False
+    return trace
+
+
+def taken(trace, field):
+    return [(n, getattr(cycle, field)) for n, cycle in enumerate(trace) if getattr(cycle, field) is not None]
+
+
+def test_slice_passes_one_transfer_a_cycle():
+    values = [n * 0x0101 & 0xFFFF for n in range(200)]
+    trace = drive_slice(len(values) + 1, values)
+    assert all(cycle.ready for cycle in trace)
+    assert taken(trace, "from_tile") == list(enumerate(values))
+    assert taken(trace, "to_unit") == [(n + 1, value) for n, value in enumerate(values)]
+
+
+def test_tile_ready_falls_one_cycle_after_s_fills(rng):
+    for stalls, low in (({10}, [11]), ({10, 11, 12}, [11, 12, 13]), ({30, 32}, [31, 33])):
+        trace = drive_slice(60, range(1, 100), unit_ready=lambda n: n not in stalls)
+        assert [n for n, cycle in enumerate(trace) if not cycle.ready] == low
+
+    # no stall reaches the tile while S is empty
+    trace = drive_slice(3000, range(2000), lambda n: rng.random() < 0.8, lambda n: rng.random() < 0.6)
+    assert any(not cycle.ready for cycle in trace)
+    for n, cycle in enumerate(trace[:-1]):
+        assert cycle.ready == cycle.second_empty
+        fills = cycle.output_full and cycle.to_unit is None and cycle.from_tile is not None
+        if cycle.second_empty:
+            assert trace[n + 1].ready == (0 if fills else 1)
+        else:
+            assert trace[n + 1].ready == (1 if cycle.to_unit is not None else 0)
+
+
+def test_slice_keeps_order_under_random_stalls(rng):
+    values = [rng.getrandbits(16) if n % 7 else 0 for n in range(1500)]
+    drain = 4000
+    trace = drive_slice(drain + 10, values, lambda n: rng.random() < 0.7, lambda n: n >= drain or rng.random() < 0.5)
+    sent = taken(trace, "from_tile")
+    received = taken(trace, "to_unit")
+    assert [value for _, value in sent] == values
+    assert [value for _, value in received] == values
+    assert all(later > earlier for (earlier, _), (later, _) in zip(sent, received))
+    assert sum(1 for cycle in trace if not cycle.ready) > 100
+
+
+def test_slice_reset_empties_both_entries():
+    event_slice = EventSlice()
+    event_slice.edge(False, 0)
+    event_slice.edge(False, 7)
+    assert event_slice.output == 0 and event_slice.second == 7 and event_slice.ready() == 0
+    event_slice.reset()
+    assert event_slice.empty() and event_slice.ready() == 1
+
+
+def test_tile_ready_trails_the_reserved_stall(rng):
+    bench = started()
+    for _ in range(400):
+        bench.beat(words(rng, {3: [(10, 0x5A), (11, 0x3C)]}))
+    for n in range(150, 400):
+        assert bench.readies[n][3] == (0 if bench.cycles[n] % 16 == 15 else 1)
+        assert bench.event_readies[n][3] == (0 if bench.cycles[n] % 16 == 0 else 1)
+        assert bench.event_readies[n][3] == (1 if bench.slices[n][3][1] is None else 0)
+        assert all(bench.event_readies[n][k] for k in range(TILES) if k != 3)
+
+
+def test_top_slices_keep_every_transfer_in_order(rng):
+    bench = started()
+    for _ in range(1500):
+        kinds = [rng.random() for _ in range(TILES)]
+        codewords = words(rng, {k: [(p, rng.randrange(1, 256)) for p in rng.sample(range(36), 2)]
+                                for k in range(TILES) if kinds[k] < 0.5})
+        for k in range(TILES):
+            if kinds[k] > 0.9:
+                codewords[k] = uncorrectable(rng)
+        bench.beat(codewords)
+    bench.idle(400)
+    assert bench.model.idle()
+
+    for k in range(TILES):
+        sent = []
+        received = []
+        for n in range(len(bench.seen)):
+            if bench.in_reset[n]:
+                continue
+            transfer = bench.events[n][k]
+            if transfer is not None and bench.event_readies[n][k]:
+                sent.append((n, transfer))
+            offered = bench.slices[n][k][0]
+            if offered is not None and bench.readies[n][k]:
+                received.append((n, offered))
+        assert [value for _, value in sent] == [value for _, value in received]
+        assert all(later > earlier for (earlier, _), (later, _) in zip(sent, received))
+        assert sum(1 for n in range(len(bench.seen)) if bench.slices[n][k][1] is not None) > 50
+
+
+def test_core_reset_empties_the_slices(rng):
+    bench = started()
+    for _ in range(200):
+        bench.beat(words(rng, {3: [(10, 0x5A), (11, 0x3C)]}))
+    for _ in range(32):
+        if bench.model.slices[3].second is not None:
+            break
+        bench.beat(words(rng, {3: [(10, 0x5A), (11, 0x3C)]}))
+    assert bench.model.slices[3].output is not None and bench.model.slices[3].second is not None
+
+    bench.reset(RESET_LINES)
+    assert all(item.empty() for item in bench.model.slices)
+    bench.idle(3)
+    for _ in range(5):
+        bench.beat(words(rng, {2: [(5, 0x10)]}))
+    final = bench.model.final_state(100)
+    assert final[36 * 2 + 5] & 0xFFFF == 5
+    assert [word for index, word in enumerate(final[:288]) if index != 36 * 2 + 5] == [0] * 287
+
+
+def test_idle_needs_empty_slices():
+    model = VbusModel()
+    model.final_state(10)
+    assert model.idle()
+    model.slices[4].output = 0
+    assert not model.idle()
+    model.slices[4].output = None
+    model.slices[4].second = 0
+    assert not model.idle()
 
 
 # RECORDS AND LOG
@@ -274,7 +436,8 @@ def test_round_robin_order_and_timing(rng):
     bench.idle(60)
     grants = bench.model.grants
     assert [tile for _, tile in grants] == list(range(TILES)) * 2
-    assert [line for line, _ in grants[:TILES]] == [first + 12 + k for k in range(TILES)]
+    # transfers leave the tiles at E_(n+7) to E_(n+10) and wait a cycle in O
+    assert [line for line, _ in grants[:TILES]] == [first + 13 + k for k in range(TILES)]
     records = bench.model.log.memory[:2 * TILES]
     assert [record >> 61 for record in records] == list(range(TILES)) * 2
     assert all((record >> 32) & 0x1FFFFFFF == index // TILES for index, record in enumerate(records))

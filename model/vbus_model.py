@@ -88,7 +88,7 @@ class UpdateUnit:
         return None
 
     def decide(self, reserved):
-        """Return event_ready for this cycle and remember what H does."""
+        """Return whether the unit takes an offered transfer, and remember what H does."""
         self.plan = None
         if self.holding is None:
             return 1
@@ -162,6 +162,29 @@ class UpdateUnit:
         return self.holding is None and self.write is None and not self.assembly
 
 
+class EventSlice:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.output = None  # O, offered to the update unit
+        self.second = None  # S
+
+    def ready(self):
+        return 1 if self.second is None else 0
+
+    def edge(self, unit_takes, transfer):
+        """Clock in the tile's transfer, or None when none is taken from the tile."""
+        if self.output is None or unit_takes:
+            self.output = self.second if self.second is not None else transfer
+            self.second = None
+        elif transfer is not None:
+            self.second = transfer
+
+    def empty(self):
+        return self.output is None and self.second is None
+
+
 class LogWriter:
     def __init__(self):
         self.memory = [None] * LOG_DEPTH
@@ -194,12 +217,14 @@ class LogWriter:
 class VbusModel:
     def __init__(self):
         self.tiles = [TileModel() for _ in range(TILES)]
+        self.slices = [EventSlice() for _ in range(TILES)]
         self.units = [UpdateUnit(k) for k in range(TILES)]
         self.log = LogWriter()
         self.pin_history = deque([0] * RESET_WINDOW, maxlen=RESET_WINDOW)
         self.feeder_data = 0
         self.line = 0
-        self.readies = [0] * TILES
+        self.readies = [0] * TILES  # update units, taking from O
+        self.event_readies = [0] * TILES  # tiles' event_ready
         self.grants = []  # (line, tile) of every grant, for the tests
         self.reset()
 
@@ -207,6 +232,8 @@ class VbusModel:
         self.feeder_valid = 0
         self.cycle = 0
         self.status = [[0, 0, 0] for _ in range(TILES)]
+        for event_slice in self.slices:
+            event_slice.reset()
         for unit in self.units:
             unit.reset()
         self.log.reset()
@@ -245,7 +272,9 @@ class VbusModel:
         reserved = self.cycle % RESERVED_PERIOD == RESERVED_PERIOD - 1
         tile_outputs = [tile.outputs() for tile in self.tiles]
         readies = [unit.decide(reserved) for unit in self.units]
+        event_readies = [event_slice.ready() for event_slice in self.slices]
         self.readies = readies
+        self.event_readies = event_readies
         full = [unit.assembly_full() for unit in self.units]
         granted = self.log.choose(full)
 
@@ -264,17 +293,23 @@ class VbusModel:
             self.log.write(granted, log_record(granted, self.units[granted].assembly))
             self.grants.append((self.line, granted))
 
-        # UPDATE UNITS AND TILES
+        # UPDATE UNITS, SLICES AND TILES
         for k in range(TILES):
             out = tile_outputs[k]
-            taken = bool(out.event_valid and readies[k])
-            self.units[k].edge(taken, out.event_data, granted == k)
+            event_slice = self.slices[k]
+            offered = event_slice.output
+            unit_takes = offered is not None and bool(readies[k])
+            self.units[k].edge(unit_takes, offered, granted == k)
+            transfer = out.event_data if out.event_valid and event_readies[k] else None
+            event_slice.edge(unit_takes, transfer)
             cw_data = rs_code.symbols_to_int(codewords[k])
-            self.tiles[k].edge(1, self.feeder_valid, cw_data, 1, readies[k])
+            self.tiles[k].edge(1, self.feeder_valid, cw_data, 1, event_readies[k])
 
     def idle(self):
         busy = any(tile.queue or tile.out_valid or any(tile.stages) for tile in self.tiles)
-        return not busy and not self.feeder_valid and all(unit.idle() for unit in self.units)
+        if busy or self.feeder_valid:
+            return False
+        return all(event_slice.empty() for event_slice in self.slices) and all(unit.idle() for unit in self.units)
 
     def final_state(self, idle_cycles=IDLE_CYCLES):
         for _ in range(idle_cycles):

@@ -312,6 +312,21 @@ module vbus_decoder (
     logic        write_en;
     logic [5:0]  write_addr;
     logic [63:0] write_data;
+    logic        slice_valid;
+    logic [15:0] slice_data;
+    logic        slice_ready;
+
+    // The tile and its update unit stand up to 800 um apart.
+    event_slice u_slice (
+      .clk       (core_clk),
+      .reset_n   (counter_reset_n[k]),
+      .in_valid  (tile_event_valid[k]),
+      .in_data   (tile_event_data[k]),
+      .in_ready  (tile_event_ready[k]),
+      .out_valid (slice_valid),
+      .out_data  (slice_data),
+      .out_ready (slice_ready)
+    );
 
     cnt_update u_update (
       .clk               (core_clk),
@@ -319,9 +334,9 @@ module vbus_decoder (
       .scan_en           (scan_en),
       .reserved_cycle    (reserved_cycle),
       .clear             (clear_counters),
-      .event_valid       (tile_event_valid[k]),
-      .event_data        (tile_event_data[k]),
-      .event_ready       (tile_event_ready[k]),
+      .event_valid       (slice_valid),
+      .event_data        (slice_data),
+      .event_ready       (slice_ready),
       .memory_read_en    (read_en),
       .memory_read_addr  (read_addr),
       .memory_read_data  (read_data),
