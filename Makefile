@@ -134,7 +134,7 @@ TILE_GRT_RUN = $(TILE_ORFS) do-5_1_grt && \
 
 tile-grt: tile-cts
 	$(call tile_stage,grt,$(TILE_GRT_KEY),$(TILE_GRT_RUN),\
-	  $(TILE_RESULTS)/route.guide $(TILE_RESULTS)/5_1_grt.sdc $(TILE_GRT))
+	  $(TILE_RESULTS)/5_1_grt.sdc $(TILE_GRT))
 
 tile-route: tile-grt
 	$(call tile_stage,route,$(TILE_ROUTE_KEY),$(TILE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\

@@ -75,6 +75,39 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc place_clock_buffer {name master x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Puts buffer between the pin and the net that drives it.
+proc insert_before {pin buffer net_name} {
+  set source [$pin getNet]
+  set delayed [odb::dbNet_create [ord::get_db_block] $net_name]
+  $delayed setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $delayed
+  $pin connect $delayed
+}
+
+proc register_mean {root} {
+  lassign [tree_nets $root] parents leaves
+  set sum 0.0
+  set count 0
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+      set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
 set register_root [$block findNet core_clk]
 lassign [tree_nets $register_root] register_parents register_leaves
 
@@ -126,10 +159,7 @@ foreach entry $::macro_clock_pins {
 # TILE CLOCK PINS
 # A tile's registers must arrive with the top's, so its clock pin must see the
 # registers' mean less the tile's own insertion delay, as its slow view gives
-# it. The pin joins the tree net that reaches it nearest that target from
-# below, through repeaters every 80 um, and buffers beside the pin make up
-# the rest to within 10 ps. A tile that no net can reach in time is left late
-# and reported.
+# it.
 set view [open $::env(TILE_VIEWS)/rs_tile_ss.lib]
 set text [read $view]
 close $view
@@ -137,65 +167,51 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
   utl::error FLW 949 "No max_clock_tree_path in the tile's slow view."
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set sum 0.0
-set count 0
-foreach leaf $register_leaves {
-  foreach iterm [$leaf getITerms] {
-    set inst [$iterm getInst]
-    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-    incr count
-  }
-}
-set register_mean [expr {$sum / $count}]
-set target [expr {$register_mean - $tile_insertion}]
-utl::info FLW 950 [format "Register mean %.1f ps, tile insertion %.1f ps, tile pin target %.1f ps at SS." $register_mean $tile_insertion $target]
-
 set dbu [$block getDbUnitsPerMicron]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set row_height [$delay_master getHeight]
+set_propagated_clock [all_clocks]
 
-proc place_clock_buffer {name master x y} {
-  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
+proc region_means {} {
+  set means [dict create]
+  foreach region $::clock_regions {
+    dict set means $region [register_mean [[ord::get_db_block] findNet core_clk_$region]]
+  }
+  return $means
 }
 
-# Puts buffer between the pin and the net that drives it.
-proc insert_before {pin buffer net_name} {
-  set source [$pin getNet]
-  set delayed [odb::dbNet_create [ord::get_db_block] $net_name]
-  $delayed setSigType CLOCK
-  $pin disconnect
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $delayed
-  $pin connect $delayed
+proc latest_mean {means} {
+  return [tcl::mathfunc::max {*}[dict values $means]]
 }
 
+# Tiles take their clock from the spine only, whose stages keep their load
+# and so their arrival. The pin joins the stage that reaches it nearest the
+# target from below, through BUFx12f repeaters every 80 um, and delay buffers
+# beside the pin make up the rest once the regions are balanced. The reach is
+# estimated at 0.8 ps/um: the joins of R11 took 0.53 to 1.04 ps/um with the
+# last hop into the pin, and tiles 4 and 5 came 42 and 81 ps late at 0.48.
+estimate_parasitics -placement
+set means [region_means]
+set target [expr {[latest_mean $means] - $tile_insertion}]
+utl::info FLW 950 [format "Region means %s, tile insertion %.1f ps, first tile pin target %.1f ps at SS." \
+  [join [lmap {region mean} $means {format "%s %.1f" $region $mean}] {, }] $tile_insertion $target]
+
+set tile_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry name pin_name root_name
   if {$pin_name ne "core_clk"} continue
-  set tile [$block findInst $name]
-  set pin [$tile findITerm $pin_name]
+  set pin [[$block findInst $name] findITerm $pin_name]
   lassign [pin_center $pin] x y
   set y [expr {$y - 2 * $row_height}]
 
-  # The net whose arrival plus its repeated wire comes nearest the target from
-  # below, else the least late. BUFx12f every 80 um took 0.48 ps/um on the
-  # top's tree at SS, BUFx4 every 40 um 1.05.
   set best "NULL"
-  dict for {net parent} $register_parents {
+  foreach net [lrange $::spine_nets 1 end] {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || [$driver findITerm Y] eq "NULL"} continue
     set box [$driver getBBox]
-    set distance [expr {double(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / $dbu}]
-    if {$distance > 450.0} continue
     set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-    set reach [expr {$arrival + 0.5 * $distance}]
+    set distance [expr {double(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / $dbu}]
+    set reach [expr {$arrival + 0.8 * $distance}]
     set score [expr {$reach <= $target ? $target - $reach : 1000.0 + $reach - $target}]
     if {$best eq "NULL" || $score < $best_score} {
       set best $net
@@ -205,29 +221,54 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  if {$best eq "NULL"} {
-    utl::error FLW 951 "No clock net within 450 um of $name/$pin_name."
-  }
   $pin connect $best
 
-  # Repeaters every 80 um along the way, the pin last.
   set steps [expr {int(ceil($best_distance / 80.0))}]
   set start_x [$best_box xMin]
   set start_y [$best_box yMin]
-  set buffers 0
   for {set step 1} {$step < $steps} {incr step} {
     set fraction [expr {double($step) / $steps}]
     set buffer [place_clock_buffer "${name}_clock_repeater_$step" $repeater_master \
       [expr {round($start_x + ($x - $start_x) * $fraction)}] [expr {round($start_y + ($y - $start_y) * $fraction)}]]
     insert_before $pin $buffer "${name}_clock_repeated_$step"
-    incr buffers
   }
+  lappend tile_pins [list $name $pin_name $x $y [$best getName] $best_arrival $best_distance [expr {max(0, $steps - 1)}]]
+}
 
-  # Delay buffers beside the pin up to the target.
-  estimate_parasitics -placement
+# REGION BALANCE
+# Each region's registers must arrive with the latest region's. Delay
+# buffers go ahead of an earlier region's root until its mean is within 10 ps
+# of the latest, measured with the tiles' and memories' loads in place.
+estimate_parasitics -placement
+set means [region_means]
+set latest [latest_mean $means]
+foreach region $::clock_regions {
+  set root_pin [[$block findInst core_clk_${region}_root] findITerm A]
+  set box [[$root_pin getInst] getBBox]
+  set mean [dict get $means $region]
+  set delays 0
+  while {$mean < $latest - 10.0 && $delays < 24} {
+    set buffer [place_clock_buffer "core_clk_${region}_balance_$delays" $delay_master \
+      [expr {[$box xMin] - 2 * [$delay_master getWidth] * ($delays % 8)}] [expr {[$box yMin] + $row_height * (1 + $delays / 8)}]]
+    insert_before $root_pin $buffer "core_clk_${region}_balanced_$delays"
+    incr delays
+    estimate_parasitics -placement
+    set mean [register_mean [$block findNet core_clk_$region]]
+  }
+  utl::info FLW 955 [format "Region %s: %d balance buffers, mean %.1f ps against %.1f ps at SS." $region $delays $mean $latest]
+}
+
+# TILE DELAY BUFFERS
+estimate_parasitics -placement
+set register_mean [register_mean $register_root]
+set target [expr {$register_mean - $tile_insertion}]
+utl::info FLW 957 [format "Register mean %.1f ps, tile pin target %.1f ps at SS." $register_mean $target]
+foreach entry $tile_pins {
+  lassign $entry name pin_name x y source_name source_arrival distance repeaters
+  set pin [[$block findInst $name] findITerm $pin_name]
   set arrival [get_property [get_pins $name/$pin_name] arrival_max_rise]
   set delays 0
-  while {$arrival < $target - 10.0 && $delays < 16} {
+  while {$arrival < $target - 10.0 && $delays < 24} {
     set buffer [place_clock_buffer "${name}_clock_delay_$delays" $delay_master \
       [expr {$x - 2 * [$delay_master getWidth] * ($delays % 8)}] [expr {$y - 2 * $row_height * ($delays / 8)}]]
     insert_before $pin $buffer "${name}_clock_delayed_$delays"
@@ -236,7 +277,7 @@ foreach entry $::macro_clock_pins {
     set arrival [get_property [get_pins $name/$pin_name] arrival_max_rise]
   }
   utl::info FLW 952 [format "%s on %s at %.1f ps, %.1f um away, with %d repeaters and %d delay buffers: %.1f ps." \
-    $name [$best getName] $best_arrival $best_distance $buffers $delays $arrival]
+    $name $source_name $source_arrival $distance $repeaters $delays $arrival]
 }
 global_connect
 detailed_placement
@@ -252,10 +293,13 @@ read_sdc $::env(VBUS_SDC)
 estimate_parasitics -placement
 
 # REPAIR ROUND
-# TOP_HOLD_REPAIR=0 repairs setup only, for a layout that reaches GDS while
-# hold repair cannot finish (R7).
+# The feeder registers' inputs and the memories' inputs need 30 to 50 ps of
+# hold each. Buffers alone ran out at the buffer limit (R7), so the kit's
+# hold delay cells, which the platform bars with every *xp* cell, are freed
+# for this repair. TOP_HOLD_REPAIR=0 repairs setup only (R7).
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 if {$::env(TOP_HOLD_REPAIR)} {
-  repair_timing_helper
+  repair_timing_helper -max_buffer_percent 40
 } else {
   repair_timing_helper -setup
 }

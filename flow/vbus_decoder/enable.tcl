@@ -38,3 +38,107 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 943 "[llength $::macro_clock_pins] macro clock pins held back from the tree."
+
+# CLOCK SPINE
+# From the pin at the middle of the south edge, one tree reached the west
+# end's registers and the band's ends from branch points 100 to 250 um away,
+# 100 to 350 ps after the rest (R7, R9). The registers are therefore split
+# into five regions, the west end and four stretches of the band two tiles
+# wide, each with a tree of its own. A spine of BUFx12f repeaters every 80 um
+# runs west and east from the pin along the band, under the tiles' clock
+# pins, and feeds each region's root from its nearest stage. The regions are
+# balanced, and the tiles joined to the spine, once the trees are built.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set spine_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set row_height [$spine_master getHeight]
+set bounds [list [$core xMin]]
+foreach tile {u_tile_0 u_tile_2 u_tile_4 u_tile_6} {
+  lappend bounds [[[$block findInst $tile] getBBox] xMin]
+}
+lappend bounds [expr {[$core xMax] + 1}]
+set ::clock_regions {west band_0 band_1 band_2 band_3}
+
+set clock_net [$block findNet core_clk]
+set region_sums [dict create]
+foreach region $::clock_regions {
+  set net [odb::dbNet_create $block core_clk_$region]
+  $net setSigType CLOCK
+  dict set region_sums $region [list 0.0 0.0 0]
+}
+foreach iterm [$clock_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  set index 0
+  while {[$box xMin] >= [lindex $bounds [expr {$index + 1}]]} {
+    incr index
+  }
+  set region [lindex $::clock_regions $index]
+  $iterm disconnect
+  $iterm connect [$block findNet core_clk_$region]
+  lassign [dict get $region_sums $region] sum_x sum_y count
+  dict set region_sums $region [list [expr {$sum_x + [$box xMin]}] [expr {$sum_y + [$box yMin]}] [expr {$count + 1}]]
+}
+
+# Spine stages: the net of each stage with the x of its driver. The spine
+# runs three rows below the tiles.
+set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+set pin_x [$pin_box xMin]
+set spine_y [expr {[[[$block findInst u_tile_0] getBBox] yMin] - 3 * $row_height}]
+set ::spine_nets [list $clock_net]
+set stage_x [list $pin_x]
+foreach {side end_x} [list west [$core xMin] east [$core xMax]] {
+  set source $clock_net
+  set steps [expr {int(abs($end_x - $pin_x) / (80.0 * $dbu))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$side eq "west" ? $pin_x - $step * 80 * $dbu : $pin_x + $step * 80 * $dbu}]
+    set repeater [odb::dbInst_create $block $spine_master core_clk_spine_${side}_$step]
+    $repeater setLocation $x $spine_y
+    $repeater setPlacementStatus PLACED
+    set net [odb::dbNet_create $block core_clk_spine_${side}_$step]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm Y] connect $net
+    lappend ::spine_nets $net
+    lappend stage_x $x
+    set source $net
+  }
+}
+
+# Region roots beside their registers' centre, each fed from the spine stage
+# nearest in x.
+foreach region $::clock_regions {
+  lassign [dict get $region_sums $region] sum_x sum_y count
+  set x [expr {round($sum_x / $count)}]
+  set y [expr {round($sum_y / $count)}]
+  set best 0
+  for {set index 1} {$index < [llength $stage_x]} {incr index} {
+    if {abs([lindex $stage_x $index] - $x) < abs([lindex $stage_x $best] - $x)} {
+      set best $index
+    }
+  }
+  set root [odb::dbInst_create $block $spine_master core_clk_${region}_root]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect [lindex $::spine_nets $best]
+  [$root findITerm Y] connect [$block findNet core_clk_$region]
+  utl::info FLW 953 "Clock region $region: $count sinks, root from [[lindex $::spine_nets $best] getName]."
+}
+global_connect
+detailed_placement
+
+# The tree builder works on the listed nets only, so every gated clock is
+# listed too.
+set clock_nets [list mgmt_clk]
+foreach region $::clock_regions {
+  lappend clock_nets core_clk_$region
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL" && [llength [$gated getITerms]] > 2} {
+    lappend clock_nets [$gated getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers 80 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -clk_nets [join $clock_nets]]
+utl::info FLW 954 "Clock nets for the tree: [join $clock_nets {, }]."

@@ -22,8 +22,8 @@ TOP_ORFS := env -u MAKEFLAGS -u MFLAGS make --no-print-directory -f $(FLOW_HOME)
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_ORFS_BACK := $(TOP_ORFS) TOP_HOLD_REPAIR=$(TOP_HOLD_REPAIR)
 
-# Detailed routing gets eight threads, a fixed count.
-TOP_ORFS_ROUTE := $(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS_BACK))
+# Detailed routing gets ten threads, a fixed count.
+TOP_ORFS_ROUTE := $(subst NUM_CORES=4,NUM_CORES=10,$(TOP_ORFS_BACK))
 
 TOP_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
@@ -145,7 +145,7 @@ TOP_GRT_RUN = $(TOP_ORFS_BACK) do-5_1_grt && \
 
 top-grt: top-cts
 	$(call top_stage,grt,$(TOP_GRT_KEY),$(TOP_GRT_RUN),\
-	  $(TOP_RESULTS)/route.guide $(TOP_RESULTS)/5_1_grt.sdc $(TOP_GRT))
+	  $(TOP_RESULTS)/5_1_grt.sdc $(TOP_GRT))
 
 top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_KEY),$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
