@@ -23,7 +23,7 @@ TOP_ORFS := env -u MAKEFLAGS -u MFLAGS make --no-print-directory -f $(FLOW_HOME)
 TOP_ORFS_BACK := $(TOP_ORFS) TOP_HOLD_REPAIR=$(TOP_HOLD_REPAIR)
 
 # Detailed routing gets ten threads, a fixed count.
-TOP_ORFS_ROUTE := $(subst NUM_CORES=4,NUM_CORES=10,$(TOP_ORFS_BACK))
+TOP_ORFS_ROUTE := $(subst NUM_CORES=4,NUM_CORES=10,$(TOP_ORFS_BACK)) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/vbus_decoder/route.tcl
 
 TOP_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
@@ -51,7 +51,7 @@ TOP_FLOORPLAN_KEY := $(call top_text_hash,$(TOP_SYNTH_KEY) $(call top_hash,flow/
 TOP_PLACE_KEY := $(call top_text_hash,$(TOP_FLOORPLAN_KEY) $(call top_hash,flow/vbus_decoder/parasitics.tcl flow/vbus_decoder/eco.tcl))
 TOP_CTS_KEY := $(call top_text_hash,$(TOP_PLACE_KEY) $(TOP_ORFS_BACK) $(call top_hash,flow/lib/stitch.tcl flow/lib/chain.tcl flow/vbus_decoder/enable.tcl flow/vbus_decoder/clock.tcl))
 TOP_GRT_KEY := $(call top_text_hash,grt $(TOP_CTS_KEY))
-TOP_ROUTE_KEY := $(call top_text_hash,route $(TOP_GRT_KEY) $(TOP_ORFS_ROUTE))
+TOP_ROUTE_KEY := $(call top_text_hash,route $(TOP_GRT_KEY) $(TOP_ORFS_ROUTE) $(call top_hash,flow/vbus_decoder/route.tcl))
 TOP_FINAL_KEY := $(call top_text_hash,final $(TOP_ROUTE_KEY) $(call top_hash,flow/vbus_decoder/final.tcl))
 
 # Runs command $(3) for stage $(1) unless key $(2) matches, in which case the
