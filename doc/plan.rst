@@ -245,21 +245,32 @@ top    M1 to M7  M8 and M9 mesh, joined to the tile pins by stacked vias
 Clocks
 ------
 
-The ``core_clk`` tree starts at the middle of the south edge and runs along
-the south band. It feeds the feeder rows and the west end, and the clock
-gates sit on it with the registers. The tree builder would put the tiles, the
-memories and the clock gates on a macro tree of their own, which clocked the
-gated registers up to 300 ps after the rest in the first top run, so the
-tiles and memories are taken off the clock before the tree is built and
-joined to it afterwards:
+The ``core_clk`` pin stands at the middle of the south edge, and the
+registers sit in the dense west end and in thin rows along the 898 um band.
+One tree over the whole core left clusters of leaves 100 to 250 um from
+their branch point and 100 to 350 ps late (R7, R9), so the registers are
+split into five regions: the west end and four stretches of the band, each
+two tiles wide. A spine of BUFx12f repeaters every 80 um runs west and east
+from the pin, three rows below the tiles, and each region's root buffer is
+fed from the spine stage nearest to it. The tree builder builds one tree per
+region and one per gated clock. Delay buffers ahead of the earlier regions'
+roots then bring every region's mean within 10 ps of the latest.
 
-- A memory pin joins the leaf of its own clock net (``core_clk`` or the gated
-  clock of its update unit) nearest to it, so that it arrives with the
-  registers that it exchanges data with.
+The tree builder would put the tiles, the memories and the clock gates on a
+macro tree of their own, which clocked the gated registers up to 300 ps
+after the rest in the first top run, so the tiles and memories are taken off
+the clock before the tree is built and joined to it afterwards:
+
+- A memory gets a buffer of its own beside its pins, driven from the leaf of
+  its own clock net (``core_clk`` or the gated clock of its update unit)
+  nearest to it, so that it arrives with the registers that it exchanges
+  data with.
 - A tile's clock pin must see the top registers' mean arrival less the tile's
-  own insertion delay, which the tile's slow view gives. It joins the latest
-  tree net within 100 um that is not later than that, and delay buffers
-  beside the pin make up the rest to within 10 ps at SS.
+  own insertion delay, which the tile's slow view gives. It joins the spine
+  stage that reaches it nearest below that target, through BUFx12f
+  repeaters, and delay buffers beside the pin make up the rest once the
+  regions are balanced (R12: every tile within -7 to +35 ps of its target at
+  SS).
 
 ``mgmt_clk`` has a small tree of its own at the west end.
 

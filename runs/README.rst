@@ -101,6 +101,57 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - 16,913 cells, 69.0%
 
+   * - R9
+     - ``vbus_decoder``
+     - bf780e1, R8's tile views
+     - clock tree of the stock builder without long-wire repair; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R10
+     - ``vbus_decoder``
+     - bf780e1 and a two-tree clock
+     - clock tree with hold repair
+     - -97.1
+     - -3,085
+     - +9.8
+     -
+     -
+     - 43.3% after the tree
+   * - R11
+     - ``vbus_decoder``
+     - bf780e1 and the five-region clock
+     - clock tree with hold repair
+     - -5.4
+     - -13.0
+     - +10.2
+     -
+     -
+     - 43.1% after the tree
+   * - R12
+     - ``vbus_decoder``
+     - 2250768
+     - clock tree, global route; detailed route stopped at 71 shorts
+     - -4.4 (tree); -93.7 (global route parasitics)
+     - -7.6 (tree)
+     - +10.1
+     - 0
+     - 71 (unfinished)
+     - 43.1% after the tree
+   * - R13
+     - ``vbus_decoder``
+     - b5c9198
+     - detailed route with no violation
+     - +18.0 (global route, placement parasitics); -14.0 (global route parasitics)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 43.2% after global route
+
 The records:
 
 - R1, R2 and R4, `the tile through placement <tile_trial.rst>`_
@@ -108,3 +159,4 @@ The records:
 - R5, `the tile's clock tree and routing, first attempt <tile_backend.rst>`_
 - R6 and R8, `the tile's full passes <tile_full_pass.rst>`_
 - R7, `the top's clock tree <top_clock_tree.rst>`_
+- R9 to R13, `the top's full pass <top_full_pass.rst>`_

@@ -15,18 +15,18 @@ and a top level.
 
 The tile `rs_tile` is signed off: run R8 of the RTL of commit abd297c went
 from synthesis to GDS and `signoff run signoff/rs_tile.toml` ended in
-SIGNOFF PASS. The top is not. Its clock tree is built, but hold repair at the
-tree cannot finish and setup misses on the event ports of the far tiles
-(R7), so it has no routed database on record yet. Tile figures come from R8
-(abd297c), the top's from R7 (the flow of 4b951a9 on R6's tile views).
-See runs/.
+SIGNOFF PASS. The top is not. Its RTL now has a register slice on each event
+port, its clock is built as five regional trees on a spine, and hold repair
+finishes (R12, R13). R13 (flow of b5c9198) routed with no violation;
+the top has no GDS and no whole sign-off run on record yet. Tile figures come
+from R8 (abd297c), the top's from R13 and R12 (RTL of bf780e1). See runs/.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | tile +33.8 ps (sign-off, extracted); top -164.2 ps after its clock tree (estimated wires) | R8, R7 |
-| hold | met at every corner | tile +7.8 ps at FF (sign-off); top -187.8 ps at SS, -156.9 ps at FF before hold repair | R8, R7 |
+| core clock, setup at SS | 1.0 GHz | tile +33.8 ps (sign-off, extracted); top +18.0 ps after global route (placement parasitics), -14.0 ps with global-route parasitics | R8, R13 |
+| hold | met at every corner | tile +7.8 ps at FF (sign-off); top +24.7 ps at SS, +9.2 ps at FF after global route | R8, R13 |
 | management clock | 500 MHz, asynchronous | constrained; crossings bounded | R3 |
 | throughput | one beat per cycle | 1.0 beats per cycle | bench test=workload |
 | latency | at most 14 cycles, the same for every codeword | 6 cycles, spread 0 | every top bench run |
@@ -37,7 +37,7 @@ See runs/.
 | tile outline | 2:1 at 62% starting utilization | 90.3 x 45.1 um, 69.0% before fill | R8 |
 | tile clock | sign-off clock check | insertion 225 ps SS, 129 ps FF; skew 51.6 ps; slew 23.2 ps | R8 |
 | top channels | at most 10 um | 5.4 um | R3 |
-| south band routing | no overflow | 0 overflow at the top's global route, 17.3% used | R7 |
+| south band routing | no overflow | 0 overflow at the top's global route, 17.2% used | R13 |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.23%; top not yet run | R8 |
 | power | | tile 5.19 mW at TT with the workload's activity | R8 |
 | sign-off | SIGNOFF PASS at both levels | tile PASS; top not run | R8 |
@@ -68,26 +68,27 @@ Closed:
 
 Open:
 
-- The top: its clock tree (runs/top_clock_tree.rst). With the tiles and
-  memories joined to the tree by arrival, every tile's clock pin lands
-  within 10 ps of its target, but the tree's late leaves in the west end,
-  the memories' inputs and the 2,304 feeder inputs need more hold buffers
-  than repair may insert (RSZ-0060 at 9,102). A run without hold repair
-  routed globally with no overflow, and its detailed route was stopped in its
-  first iteration. No top GDS, whole top sign-off, IR drop or flat timing is
-  on record yet, so signoff/pending has no top rows. The scan flush passed
-  through all nine chains (32,514 flops) on the top's tree database.
-- `event_ready` into tiles 6 and 7 misses setup by up to 164 ps at SS: the
-  ready path runs up to 800 um from the west end in one cycle. This needs an
-  RTL change, so RTL freeze is not declared.
-- The top must be placed again with R8's tile views, since the tile's core
-  grew by 0.3 um.
+- The top. R13 (the flow of b5c9198) is the top with the event slices, the
+  five-region clock, every flop kept through synthesis and the M5 straps cut
+  back under the tiles' pins; it routed with no violation and was in its
+  finishing stage (fill, GDS, extraction) when these notes were written. R12 stopped in detailed routing at 71 shorts between the
+  core grid's M5 straps and the tiles' cw_data pins, the cause of the strap
+  cut. No top GDS, whole top sign-off, IR drop, flat timing on routed
+  databases or top scan flush of the final netlist is on record yet, so
+  signoff/pending has no top rows (runs/top_full_pass.rst).
+- RTL freeze is not declared. The runs since the event slice (bf780e1) have
+  called for no RTL change; freeze waits for the top's whole sign-off run.
 - One mutant survives at the top (an inverted write clock of one counter
-  memory, listed in doc/plan.rst, section Verification).
+  memory, listed in doc/plan.rst, section Verification). No test or proof
+  covers it.
 - `make signoff` (the full rebuild with the sign-off command and the
-  project's checks: flat timing, the scan flush of all nine chains, the
-  final-tile targets, the four-state check) is written; it has not run end to
-  end, because the top does not pass its clock tree stage.
+  project's checks) has not run end to end. Its four-state check passes on
+  the RTL of bf780e1 and on the netlists of R12.
+- Duplicates to be merged the next time the tile is rerun, since each merge
+  changes the signed-off tile's stage keys: the scan-enable buffer block of
+  the two enable.tcl files, the chain loop of flow/lib/chain.tcl and
+  flow/lib/stitch.tcl, the flop-keeping lines of the two synth.tcl files, and
+  the stage rules of the top's rules.mk and the tile's Makefile.
 
 ## Building
 
