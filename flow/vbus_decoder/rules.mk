@@ -52,7 +52,7 @@ TOP_PLACE_KEY := $(call top_text_hash,$(TOP_FLOORPLAN_KEY) $(call top_hash,flow/
 TOP_CTS_KEY := $(call top_text_hash,$(TOP_PLACE_KEY) $(TOP_ORFS_BACK) $(call top_hash,flow/lib/stitch.tcl flow/lib/chain.tcl flow/vbus_decoder/enable.tcl flow/vbus_decoder/clock.tcl))
 TOP_GRT_KEY := $(call top_text_hash,grt $(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call top_text_hash,route $(TOP_GRT_KEY) $(TOP_ORFS_ROUTE) $(call top_hash,flow/vbus_decoder/route.tcl))
-TOP_FINAL_KEY := $(call top_text_hash,final $(TOP_ROUTE_KEY) $(call top_hash,flow/vbus_decoder/final.tcl))
+TOP_FINAL_KEY := $(call top_text_hash,final $(TOP_ROUTE_KEY) $(call top_hash,flow/vbus_decoder/final.tcl build/rs_tile/results/asap7/rs_tile/base/6_final.gds))
 
 # Runs command $(3) for stage $(1) unless key $(2) matches, in which case the
 # stage's results $(4) get a fresh date in their own order.
@@ -153,7 +153,8 @@ top-route: top-grt
 
 # FINISHING
 TOP_FINAL := $(TOP_RESULTS)/6_final.odb
-TOP_FINAL_RUN = $(TOP_ORFS_BACK) do-finish do-gds && \
+TOP_TILE_GDS := build/rs_tile/results/asap7/rs_tile/base/6_final.gds
+TOP_FINAL_RUN = $(TOP_ORFS_BACK) ADDITIONAL_GDS=$(CURDIR)/$(TOP_TILE_GDS) do-finish do-gds && \
 	$(call top_report,$(TOP_FINAL),RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,6)
 
 top-final: top-route
