@@ -121,3 +121,62 @@ then 855, 376, 14 and 0 after the fifth, in 66 minutes with 27.8 GB at
 peak; 996,407 um of wire and 433,632 vias, no antenna violation. The cut
 straps left nothing for the router at the tiles' edge.
 
+Finishing
+---------
+
+The first GDS merge of R13 stopped on an empty ``rs_tile`` cell, since the
+flow was not given the tile's GDS; the final stage now passes it. The
+sign-off command could not read R13's netlist at first: the spine's nets had
+the names of their repeaters (``core_clk_spine_east_1``), which a Verilog
+reader refuses. The ten nets of R13's final database were renamed by a
+one-off command (``core_clk_east_spine_1`` and so on, no other change), and
+the flow now names them so itself. R13 is therefore the flow of a10d054 plus
+that rename.
+
+Whole sign-off of R13
+---------------------
+
+``signoff run signoff/vbus_decoder.toml`` was started on R13 and was still
+running when these notes were written. Results so far:
+
+============  ==============================================================
+check         result
+============  ==============================================================
+size          pass
+placement     pass
+design        pass
+equiv         pass (compared with scan_en = 0)
+parasitics    pass
+corners       pass
+lvs           pass
+grid          pass
+rtl           pass
+structure     fail: 16 unread inputs, mgmt_req_data bits the specification
+              ignores, not yet listed under [[allow]]
+crossings     fail: scan chain 8 ends on the first stage of the early core
+              reset synchronizer; the Gray pointer entry still named the
+              binary top bits (corrected in the configuration)
+electrical    fail: slew 0.478 ns at SS on 254 feeder pins (limit 0.32), one
+              pin at 0.415 ns at TT and FF; scan_in[0] to [3] unbuffered
+slack         setup -30.3 ps at SS (7 endpoints, tile 7's event_data into its
+              slice); hold -30.6 ps at FF (114 endpoints, feeders into tile
+              3's cw_data); shift hold -45.8 ps (scan_in[4])
+============  ==============================================================
+
+The chain end test in ``flow/lib/chain.tcl`` matched ``sync_stage[0]`` only
+at the end of a name, and the flops are named ``sync_stage[0]$_DFF_P_``; it
+now matches the index anywhere in the name. The unbuffered scan inputs, the
+feeder slew and the shift-mode hold have one cause in common: the flow
+constraints are the functional ones and set no transition limit.
+
+Flat timing of R13
+------------------
+
+``make flat-timing`` on R13 and R8 at SS, functional mode: setup -38.8 ps at
+9 endpoints (tile to top), hold -15.6 ps at 25 endpoints (top to tile); top
+to tile setup +2.1 ps, tile to tile +701.9 ps. The script marks every session
+failed because 3,119 drivers have no parasitics: the clock tree's dummy loads
+(``clkload*``), whose outputs drive nothing. The script must leave drivers
+with no load out of that count; it has not been changed yet. The FF sessions
+were still running.
+

@@ -171,8 +171,8 @@ reason = "test_mode takes both resets past their synchronizers to every register
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_response_fifo.write_gray", "u_response_fifo.read_gray", "u_request_fifo.write_binary[2]", "u_request_fifo.read_binary[2]", "u_response_fifo.write_binary[2]", "u_response_fifo.read_binary[2]"]
-reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer; the top bit of a Gray count equals that of its binary count, and synthesis keeps one register for both"
+from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_response_fifo.write_gray", "u_response_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

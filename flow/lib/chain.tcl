@@ -93,7 +93,7 @@ proc chain_order {flops column} {
 
   # SYNCHRONIZER AT THE END
   set last [expr {[llength $order] - 1}]
-  while {$last > 0 && [string match {*sync_stage?0?} [[lindex $order $last] getName]]} {
+  while {$last > 0 && [regexp {sync_stage\\?\[0\\?\]} [[lindex $order $last] getName]]} {
     incr last -1
   }
   if {$last != [llength $order] - 1} {

@@ -80,7 +80,8 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Spine stages: the net of each stage with the x of its driver. The spine
-# runs three rows below the tiles.
+# runs three rows below the tiles. A net never takes an instance's name,
+# which a Verilog reader refuses (R13).
 set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
 set pin_x [$pin_box xMin]
 set spine_y [expr {[[[$block findInst u_tile_0] getBBox] yMin] - 3 * $row_height}]
@@ -94,7 +95,7 @@ foreach {side end_x} [list west [$core xMin] east [$core xMax]] {
     set repeater [odb::dbInst_create $block $spine_master core_clk_spine_${side}_$step]
     $repeater setLocation $x $spine_y
     $repeater setPlacementStatus PLACED
-    set net [odb::dbNet_create $block core_clk_spine_${side}_$step]
+    set net [odb::dbNet_create $block core_clk_${side}_spine_$step]
     $net setSigType CLOCK
     [$repeater findITerm A] connect $source
     [$repeater findITerm Y] connect $net

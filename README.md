@@ -16,17 +16,20 @@ and a top level.
 The tile `rs_tile` is signed off: run R8 of the RTL of commit abd297c went
 from synthesis to GDS and `signoff run signoff/rs_tile.toml` ended in
 SIGNOFF PASS. The top is not. Its RTL now has a register slice on each event
-port, its clock is built as five regional trees on a spine, and hold repair
-finishes (R12, R13). R13 (flow of b5c9198) routed with no violation;
-the top has no GDS and no whole sign-off run on record yet. Tile figures come
-from R8 (abd297c), the top's from R13 and R12 (RTL of bf780e1). See runs/.
+port, its clock is built as five regional trees on a spine, and R13 (RTL of
+bf780e1, flow of a10d054) went to GDS with no routing violation. Its whole
+sign-off run was still running when these notes were written; it fails on
+slew, port buffers, setup (-30.3 ps at SS), hold (-30.6 ps at FF), two
+crossings and 16 unread inputs (signoff/pending), and passes LVS, grid,
+equivalence and the RTL checks. Tile figures come from R8 (abd297c), the
+top's from R13. See runs/top_full_pass.rst.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | tile +33.8 ps (sign-off, extracted); top +18.0 ps after global route (placement parasitics), -14.0 ps with global-route parasitics | R8, R13 |
-| hold | met at every corner | tile +7.8 ps at FF (sign-off); top +24.7 ps at SS, +9.2 ps at FF after global route | R8, R13 |
+| core clock, setup at SS | 1.0 GHz | tile +33.8 ps (sign-off, extracted); top -30.3 ps (sign-off, 7 endpoints), flat -38.8 ps | R8, R13 |
+| hold | met at every corner | tile +7.8 ps at FF (sign-off); top -30.6 ps at FF, -3.9 ps at SS (sign-off), -45.8 ps in shift | R8, R13 |
 | management clock | 500 MHz, asynchronous | constrained; crossings bounded | R3 |
 | throughput | one beat per cycle | 1.0 beats per cycle | bench test=workload |
 | latency | at most 14 cycles, the same for every codeword | 6 cycles, spread 0 | every top bench run |
@@ -40,7 +43,7 @@ from R8 (abd297c), the top's from R13 and R12 (RTL of bf780e1). See runs/.
 | south band routing | no overflow | 0 overflow at the top's global route, 17.2% used | R13 |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.23%; top not yet run | R8 |
 | power | | tile 5.19 mW at TT with the workload's activity | R8 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top not run | R8 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top fails (run in progress, see above) | R8, R13 |
 
 Cells: the tile has 14,607 cells after synthesis (13,949 logic cells, 3,421
 flops) and 16,913 after routing (R8). The plan estimated 25,000. The queue
@@ -68,14 +71,17 @@ Closed:
 
 Open:
 
-- The top. R13 (the flow of b5c9198) is the top with the event slices, the
-  five-region clock, every flop kept through synthesis and the M5 straps cut
-  back under the tiles' pins; it routed with no violation and was in its
-  finishing stage (fill, GDS, extraction) when these notes were written. R12 stopped in detailed routing at 71 shorts between the
-  core grid's M5 straps and the tiles' cw_data pins, the cause of the strap
-  cut. No top GDS, whole top sign-off, IR drop, flat timing on routed
-  databases or top scan flush of the final netlist is on record yet, so
-  signoff/pending has no top rows (runs/top_full_pass.rst).
+- The top (R13) misses sign-off: slack, slew, port buffers, a scan chain
+  ending on a synchronizer, and unread inputs not yet allowed, each in
+  signoff/pending with its figure. The chain end, the net names and the GDS
+  merge are fixed in the flow, which needs a run from the clock tree (R14).
+  The flow's constraints still set no transition limit and the flow repairs
+  the functional mode only. The top's IR drop, power and DRC results, and
+  the FF sessions of flat timing, were not in when these notes were written.
+- Flat timing reports the clock tree's dummy loads as drivers without
+  parasitics and so fails every session; the script must skip unloaded
+  drivers.
+- The top's scan flush has not run on R13's final netlist.
 - RTL freeze is not declared. The runs since the event slice (bf780e1) have
   called for no RTL change; freeze waits for the top's whole sign-off run.
 - One mutant survives at the top (an inverted write clock of one counter
