@@ -143,13 +143,13 @@ Figures that rest on the memories' typical-only views are estimates.
      - 43.1% after the tree
    * - R13
      - ``vbus_decoder``
-     - b5c9198
-     - detailed route with no violation
-     - +18.0 (global route, placement parasitics); -14.0 (global route parasitics)
+     - b5c9198 and a10d054, spine nets renamed
+     - GDS; whole sign-off started, not finished at the stop (fails)
+     - -30.3 (sign-off); +18.0 (global route)
+     - -118.5 (sign-off)
+     - -30.6 (sign-off, FF)
      - 0
-     - +9.2
-     - 0
-     - 0
+     - 0 (router)
      - 43.2% after global route
 
 The records:

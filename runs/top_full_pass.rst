@@ -169,6 +169,8 @@ now matches the index anywhere in the name. The unbuffered scan inputs, the
 feeder slew and the shift-mode hold have one cause in common: the flow
 constraints are the functional ones and set no transition limit.
 
+Routed top: ``runs/pictures/top_routed.png`` (R13, supply nets and fill hidden).
+
 Flat timing of R13
 ------------------
 

@@ -13,6 +13,8 @@ and a top level.
 
 ![Routed tile (R8): 16,913 cells on 90.3 x 45.1 um, M2 to M6](runs/pictures/tile_routed.png)
 
+![Routed top (R13): eight tiles in a row, the west end and the south band](runs/pictures/top_routed.png)
+
 The tile `rs_tile` is signed off: run R8 of the RTL of commit abd297c went
 from synthesis to GDS and `signoff run signoff/rs_tile.toml` ended in
 SIGNOFF PASS. The top is not. Its RTL now has a register slice on each event
