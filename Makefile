@@ -234,13 +234,13 @@ PROJECT_CHECKS := tile-scan top-scan tile-final-targets top-final-targets flat-t
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	$(MAKE) -k signoff-tile signoff-top $(PROJECT_CHECKS)
 
 signoff-tile: tile-final
 	signoff run signoff/rs_tile.toml -j 4
 
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/vbus_decoder.toml -j 4
 
 # CONTINUOUS INTEGRATION

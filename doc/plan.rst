@@ -274,24 +274,50 @@ the clock before the tree is built and joined to it afterwards:
 
 ``mgmt_clk`` has a small tree of its own at the west end.
 
+Three rules came from the first whole sign-off run (R13):
+
+- After the tree the flow reads its own constraints
+  (``constraints/vbus_decoder_flow.sdc``): the functional ones with
+  ``scan_en`` left free, so that the shift paths are timed and repaired too,
+  and with more hold margin at the tiles' inputs and at the bond and scan
+  inputs than sign-off asks. Sign-off reads the two mode files only.
+- A register more than 60 um from the leaf buffer that drives it gets a
+  buffer of its own beside it (R13's clock slew miss).
+- The clock nets that the flow adds are routed at twice the spacing. Twice
+  the width (0.048 um) is not in the width table of M4 and M5 and stopped
+  detailed routing (R14b).
+
+Each tile's event port meets its register slice at the top. The slice's
+ready to the update unit is decided by the update unit in the same cycle, so
+wherever the placer puts the slice, one side of it crosses the row. R15 put
+slice 7 at the west end, and tile 7's path into it missed setup by 37 ps at
+SS. The post-route ECO gives a slice that is short of 40 ps at SS a later
+clock: a BUFx4 between each of its leaves and its clock pins, a step at a
+time, while the paths out of the slice keep 80 ps. All registers of a slice
+take the same delay, so the paths inside it are unchanged, and hold into it
+is repaired with the rest.
+
 Port budgets count from the mean clock arrival at the port registers (the
 feeders, the tile output registers behind ``l2_``, and the management link's
 port registers). The chip-level clock is therefore balanced to the block's
 mean insertion delay at those registers, and integration must know that
-figure at each corner. Until the clock tree is built we give an estimate:
+figure at each corner. The sign-off clock check of R15 measured it:
 
-======  ==================================================
-corner  ``core_clk`` insertion delay at the port registers
-======  ==================================================
-SS      about 300 ps (estimate)
-FF      about 150 ps (estimate)
-======  ==================================================
+======  ===========================  ===========================
+corner  ``core_clk`` at the port     ``mgmt_clk`` at the port
+        registers (mean)             registers (mean)
+======  ===========================  ===========================
+SS      510 ps                       147 ps
+TT      384 ps                       106 ps
+FF      316 ps                       83 ps
+======  ===========================  ===========================
 
-The first routed run replaces them, and gives the ``mgmt_clk`` figures too.
-The bond and L2 boundary registers sit on short early branches. A short
-branch has little delay to vary, so the arrivals stay close to their mean at
-every corner, as the sign-off clock check requires, and the SS to FF
-difference that integration must absorb stays small.
+The feeders' arrivals stay within 49 ps of the mean at SS and 32 ps at FF
+(the check's limit is 50 ps). The memories' views are typical only, so the
+figures for the memory branches at SS and FF are estimates; the port
+registers are standard cells. The plan's first estimates were 300 ps at SS
+and 150 ps at FF; the spine, the five regions and the tiles' balance took
+the rest.
 
 Resets
 ------

@@ -5,12 +5,14 @@
 FLAT_STAGE ?= final
 FLAT_OUT ?= build/flat
 FLAT_TOP_RESULTS := build/vbus_decoder/results/asap7/vbus_decoder/base
+# The top's routed result is the post-route ECO's.
+FLAT_TOP_ECO_RESULTS := build/vbus_decoder/results/asap7/vbus_decoder/eco
 FLAT_TILE_RESULTS := build/rs_tile/results/asap7/rs_tile/base
 
 ifeq ($(FLAT_STAGE),final)
-FLAT_TOP_ODB ?= $(FLAT_TOP_RESULTS)/6_final.odb
+FLAT_TOP_ODB ?= $(FLAT_TOP_ECO_RESULTS)/6_final.odb
 FLAT_TILE_ODB ?= $(FLAT_TILE_RESULTS)/6_final.odb
-FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_ECO_RESULTS)/6_final.v
 FLAT_TILE_NETLIST ?= $(FLAT_TILE_RESULTS)/6_final.v
 FLAT_CLOCKS ?= propagated
 FLAT_WRITE_NETLIST :=

@@ -24,13 +24,14 @@ set_propagated_clock [all_clocks]
 source $::env(ECO_RC_TCL)
 
 # ESCAPED SLASHES
-# The tree builder escapes the slashes in names under a kept module, and the
-# sign-off extraction writes them plain whenever some other name holds a plain
-# one. The names are made plain here to match the SPEF, and are restored
-# before the database is written.
+# The tree builder escapes the slashes in names under a kept module. The
+# flow's own extraction keeps them escaped, while the sign-off extraction
+# writes them plain whenever some other name holds a plain one. With
+# ECO_PLAIN_NAMES=1 (a sign-off SPEF) the names are made plain here to match
+# it, and are restored before the database is written.
 set named [concat [$block getInsts] [$block getNets]]
 set renamed {}
-if {[lsearch -regexp [lmap object $named {$object getName}] {[^\\]/}] >= 0} {
+if {[info exists ::env(ECO_PLAIN_NAMES)] && $::env(ECO_PLAIN_NAMES)} {
   foreach object $named {
     set name [$object getName]
     if {[regsub -all {\\/} $name / plain]} {
@@ -76,17 +77,6 @@ set_dont_use $::env(ECO_DONT_USE)
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use [get_lib_cells $hold_cells]
 
-# The clock nets keep their tree and their non-default rules.
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
-    lappend clock_nets [$net getName]
-  }
-}
-set_dont_touch [get_nets $clock_nets]
-utl::info FLW 972 "[llength $clock_nets] clock nets held."
-
 # PLACEMENT BEFORE THE REPAIR
 remove_fillers
 set placed_before [dict create]
@@ -101,9 +91,95 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 step_done prepare
 
+# LATE CLOCK AT THE EVENT SLICES
+# Each tile's event port meets its register slice at the top, and the placer
+# may put a slice beside its update unit at the west end, so that the tile's
+# path into it crosses the row. The slice's registers then take their clock
+# late: a buffer at a time goes between each leaf and the slice's clock pins
+# on it, while the paths into the slice are short of ECO_SKEW_TARGET_PS at the
+# slow corner and the paths out of it keep that much and a step more. All
+# registers of a slice get the same delay, so the paths inside it keep their
+# slack. Hold into the slice is repaired below with the rest.
+proc slice_registers {k} {
+  set registers {}
+  foreach cell [get_cells "g_counter\[$k\].u_slice/*"] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+      lappend registers $cell
+    }
+  }
+  return $registers
+}
+
+proc worst_path_slack {direction cells} {
+  set ends [sta::find_timing_paths -path_delay max -corner slow $direction $cells \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+set skew_buffers 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+for {set k 0} {$k < 8} {incr k} {
+  set registers [slice_registers $k]
+  if {[llength $registers] == 0} {
+    utl::error FLW 983 "No registers found in the event slice of tile $k."
+  }
+  set cells $registers
+  for {set step 0} {$step < $::env(ECO_SKEW_MAX_BUFFERS)} {incr step} {
+    set into [worst_path_slack -to $cells]
+    set out_of [worst_path_slack -from $cells]
+    if {$into >= $::env(ECO_SKEW_TARGET_PS)} break
+    if {$out_of < $::env(ECO_SKEW_TARGET_PS) + $::env(ECO_SKEW_STEP_PS)} break
+    set leaves [dict create]
+    foreach cell $registers {
+      set inst [sta::sta_to_db_inst $cell]
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $cell
+    }
+    dict for {leaf group} $leaves {
+      set x 0
+      set y 0
+      foreach cell $group {
+        lassign [[sta::sta_to_db_inst $cell] getLocation] px py
+        incr x $px
+        incr y $py
+      }
+      set location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+      insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) \
+        -load_pins [get_pins [lmap cell $group {string cat [get_full_name $cell] /CLK}]] -location $location \
+        -buffer_name eco_slice_${k}_clock_$skew_buffers -net_name eco_slice_${k}_clock_net_$skew_buffers
+      [[[sta::sta_to_db_inst [lindex $group 0]] findITerm CLK] getNet] setSigType CLOCK
+      incr skew_buffers
+    }
+    utl::info FLW 984 [format "Event slice %d: into %.1f ps, out of %.1f ps at the slow corner; %d leaf nets delayed." \
+      $k $into $out_of [dict size $leaves]]
+  }
+  utl::info FLW 985 [format "Event slice %d after %d steps: into %.1f ps, out of %.1f ps at the slow corner." \
+    $k $step [worst_path_slack -to $cells] [worst_path_slack -from $cells]]
+}
+utl::info FLW 986 "$skew_buffers clock buffers added at the event slices."
+step_done slice_clock
+
+# The clock nets keep their tree and their non-default rules.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    lappend clock_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $clock_nets]
+utl::info FLW 972 "[llength $clock_nets] clock nets held."
+
 # SLEW AND HOLD REPAIR
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 step_done repair_design
+
+# Setup is repaired only where a path is short of ECO_SETUP_MARGIN_PS, so
+# that few nets change.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_buffer_percent 1 -verbose
+step_done repair_setup
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
 step_done repair_timing
@@ -203,6 +279,25 @@ dict for {name net} $touched {
 utl::info FLW 975 "$added cells added, $resized resized, [dict size $touched] nets to route again ($clock_touched of them clock nets)."
 
 global_route -end_incremental
+
+# With ECO_REROUTE_ALL=1 every net loses its wires and keeps its guide, so
+# that the detailed route starts from the global route for all of them. An
+# incremental route of R15's ECO kept the other nets' wires and stopped on
+# DRT-1231 in its third pass, on the scan enable pin of a register that the
+# ECO did not touch, after 70 minutes: the router gives no access point to a
+# pin whose net it found already routed.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  utl::info FLW 988 "$unwired nets lose their wires and are routed again from their guides."
+}
 foreach {object name} $renamed {
   $object rename $name
 }
@@ -218,108 +313,20 @@ proc summary {} {
 # above as the result.
 if {[info exists ::env(ECO_DETAILED_ROUTE)] && !$::env(ECO_DETAILED_ROUTE)} {
   summary
-  return
+  exit 0
 }
-
-# HELD WIRES
-# The router takes up every net that has a guide, and a whole route of the
-# top takes over an hour and 28 GB. Nets that keep their wires are therefore
-# made special for the route, with their shapes copied into obstructions and
-# their guides dropped (the router stops on a guide of a special net), so that
-# only nets without wires are routed. Segments and vias come from the
-# wire decoder. Its Tcl interface cannot return a patch, so patches are read
-# from a DEF written beforehand.
-proc wire_boxes {wire} {
-  set boxes {}
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  set layer NULL
-  set width 0
-  set last {}
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set layer [$decoder getLayer]
-      set width [$layer getWidth]
-      set last {}
-    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
-      set width [[$decoder getRule] getWidth]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      if {$opcode == $odb::dbWireDecoder_POINT} {
-        set point [$decoder getPoint]
-      } else {
-        set point [lrange [$decoder getPoint_ext] 0 1]
-      }
-      if {[llength $last] == 2} {
-        lassign $last x0 y0
-        lassign $point x1 y1
-        set half [expr {$width / 2}]
-        lappend boxes [list $layer [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
-          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
-      }
-      set last $point
-    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
-      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      lassign $last x y
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] eq "NULL"} continue
-        lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      }
-      set layer [$decoder getLayer]
-      set width [$layer getWidth]
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-  return $boxes
-}
-
-set held_def [file rootname $::env(ECO_OUT)]_held.def
-write_def $held_def
-set patches {}
-catch {exec grep -oE {(M[0-9]+) \( -?[0-9]+ -?[0-9]+( -?[0-9]+)? \) RECT \( -?[0-9]+ -?[0-9]+ -?[0-9]+ -?[0-9]+ \)} $held_def} patches
-file delete $held_def
-set tech [[ord::get_db] getTech]
-set obstructions {}
-foreach line [split $patches \n] {
-  if {![regexp {^(M[0-9]+) \( (-?[0-9]+) (-?[0-9]+)(?: -?[0-9]+)? \) RECT \( (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) \)$} $line -> name x y dx1 dy1 dx2 dy2]} continue
-  lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] \
-    [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-}
-set patch_count [llength $obstructions]
-
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach box [wire_boxes [$net getWire]] {
-    lappend obstructions [odb::dbObstruction_create $block {*}$box]
-  }
-  $net clearGuides
-  $net setSpecial
-  lappend held $net
-}
-utl::info FLW 980 "[llength $held] nets held for the route, [llength $obstructions] obstructions ($patch_count patches)."
-step_done hold_wires
 
 # DETAILED ROUTE
-# A routed block can stop with DRT-1231 (no access point) on a pin of a net
-# that the repair did not touch. The ECO is then run again with those nets
-# listed in ECO_EXTRA_NETS, so that they lose their wires with the others.
+# The router keeps the wires of the nets that still have them and routes the
+# others from their guides. Where nets keep their wires, a routed block can
+# stop with DRT-1231 (no access point) on a pin of a net that the repair did
+# not touch: those nets can be listed in ECO_EXTRA_NETS, so that they lose
+# their wires with the others, or ECO_REROUTE_ALL=1 routes every net again.
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 step_done detailed_route
 
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-set unwired 0
-foreach net $held {
-  $net clearSpecial
-  if {[$net getWire] eq "NULL"} {
-    incr unwired
-  }
-}
-if {$unwired > 0} {
-  utl::error FLW 982 "$unwired held nets lost their wires in the route."
-}
+set antenna_violations [check_antennas -report_file [file rootname $::env(ECO_OUT)]_antenna.log]
+utl::info FLW 987 "Antenna check after the ECO route: $antenna_violations violations."
 
 # FILL AND OUTPUT
 filler_placement $::env(ECO_FILL_CELLS)

@@ -67,7 +67,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-scan top-final-targets top-pictures top-views-check top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco-route top-eco top-scan top-final-targets top-pictures top-views-check top-clean
 
 top-views-check:
 	@test -f $(TOP_TILE_VIEWS)/rs_tile.lef -a -f $(TOP_TILE_VIEWS)/rs_tile_ss.lib -a -f $(TOP_TILE_VIEWS)/rs_tile_ff.lib -a -f $(TOP_TILE_VIEWS)/rs_tile_tt.lib || \
@@ -161,19 +161,59 @@ top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_KEY),$(TOP_FINAL_RUN),\
 	  $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL) $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds)
 
+# POST-ROUTE ECO
+# The routed top is mended on the flow's own extraction of it, which is the
+# sign-off extraction's (same rules and cut resistances, names aside): the
+# event slices that are short of 40 ps at SS take their clock late, setup is
+# repaired where a path is short of 10 ps, hold where one is short of 10 ps
+# under the flow constraints, and every net is routed again from its guide
+# (eco_route.tcl, section DETAILED ROUTE, says why). The
+# result is a flow variant of its own, finished and streamed by the flow as
+# the base run is, and it is the one that sign-off reads.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vbus_decoder/eco
+TOP_ECO_FINAL := $(TOP_ECO_RESULTS)/6_final.odb
+TOP_FILL_CELLS := $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+TOP_ECO_SETTINGS := ECO_THREADS=10 ECO_HOLD_MARGIN=10 ECO_SETUP_RESERVE=80 ECO_SETUP_MARGIN_PS=10 \
+	ECO_SKEW_TARGET_PS=40 ECO_SKEW_STEP_PS=40 ECO_SKEW_MAX_BUFFERS=5 ECO_SKEW_CELL=BUFx4_ASAP7_75t_L \
+	ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_ROUTE_ITERATIONS=64 ECO_PLAIN_NAMES=0 ECO_REROUTE_ALL=1 \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
+TOP_ECO_ROUTE_RUN = mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/vbus_decoder/eco && \
+	$(TOP_ECO_SETTINGS) ECO_LIBS_SLOW="$(TOP_LIBS_SS)" ECO_LIBS_FAST="$(TOP_LIBS_FF)" \
+	  ECO_ODB=$(TOP_FINAL) ECO_SPEF_SLOW=$(TOP_RESULTS)/6_final.spef ECO_SPEF_FAST=$(TOP_RESULTS)/6_final.spef \
+	  ECO_SDC=constraints/vbus_decoder_flow.sdc ECO_RC_TCL=flow/vbus_decoder/parasitics.tcl \
+	  ECO_DONT_USE='$(TOP_DONT_USE)' ECO_FILL_CELLS='$(TOP_FILL_CELLS)' \
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_DRC_REPORT=$(TOP_REPORTS)/6_eco_drc.rpt \
+	  openroad -no_init -no_splash -threads 10 -exit flow/vbus_decoder/eco_route.tcl \
+	  > $(TOP_WORK)/logs/asap7/vbus_decoder/eco/6_eco.log 2>&1 && \
+	grep -E 'FLW-09(7[0-9]|8[0-9])' $(TOP_WORK)/logs/asap7/vbus_decoder/eco/6_eco.log && \
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+TOP_ECO_ROUTE_KEY := $(call top_text_hash,eco $(TOP_FINAL_KEY) $(TOP_ECO_SETTINGS) $(TOP_DONT_USE) $(call top_hash,flow/vbus_decoder/eco_route.tcl))
+TOP_ECO_FINAL_RUN = $(TOP_ORFS_BACK) FLOW_VARIANT=eco ADDITIONAL_GDS=$(CURDIR)/$(TOP_TILE_GDS) do-6_report do-gds && \
+	$(call top_report,$(TOP_ECO_FINAL),RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,6_eco)
+TOP_ECO_FINAL_KEY := $(call top_text_hash,eco_final $(TOP_ECO_ROUTE_KEY) $(call top_hash,flow/vbus_decoder/final.tcl))
+
+top-eco-route: top-final
+	$(call top_stage,eco_route,$(TOP_ECO_ROUTE_KEY),$(TOP_ECO_ROUTE_RUN),\
+	  $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc)
+
+top-eco: top-eco-route
+	$(call top_stage,eco_final,$(TOP_ECO_FINAL_KEY),$(TOP_ECO_FINAL_RUN),\
+	  $(TOP_ECO_FINAL) $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.gds)
+
 # Shift through all nine chains, the tiles' four among them.
-top-scan: top-final tile-final
-	scripts/scan_flush $(TOP_RESULTS)/6_final.v --top vbus_decoder --tile-netlist build/rs_tile/results/asap7/rs_tile/base/6_final.v
+top-scan: top-eco tile-final
+	scripts/scan_flush $(TOP_ECO_RESULTS)/6_final.v --top vbus_decoder --tile-netlist build/rs_tile/results/asap7/rs_tile/base/6_final.v
 
 # PICTURES
-top-pictures: top-final
+top-pictures: top-eco
 	mkdir -p $(TOP_WORK)/pictures
-	ODB=$(TOP_FINAL) OUT=$(TOP_WORK)/pictures/top_routed.png RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	ODB=$(TOP_ECO_FINAL) OUT=$(TOP_WORK)/pictures/top_routed.png RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 4 -gui flow/lib/snapshot.tcl > $(TOP_WORK)/pictures/top_routed.log
 
 # SLVT share of the top's own cells.
-top-final-targets: top-final
-	ODB=$(TOP_FINAL) $(TOP_OPENROAD) scripts/vt_share.tcl
+top-final-targets: top-eco
+	ODB=$(TOP_ECO_FINAL) $(TOP_OPENROAD) scripts/vt_share.tcl
 
 top-clean:
 	rm -rf $(TOP_WORK)
