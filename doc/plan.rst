@@ -592,7 +592,17 @@ Risks
   missed setup by 164 ps at SS into tiles 6 and 7 (run R7). Each event port
   now meets a two-entry register slice at the top (``event_slice``), whose
   ready to the tile comes from a register and whose output to the update
-  unit is registered too. Each crossing then has a whole cycle, transfers
-  still pass one a cycle, and each takes one cycle longer to reach its
-  update unit. The drop rates of the interface specification, section Event
-  rates, are unchanged in the model.
+  unit is registered too. Transfers still pass one a cycle, and each takes
+  one cycle longer to reach its update unit. The drop rates of the
+  interface specification, section Event rates, are unchanged in the model.
+  The update unit decides the slice's ``out_ready`` in the same cycle, so
+  the slice can stand beside its tile or beside its update unit, and one of
+  the two crossings carries logic. R15 put slice 7 at the west end and
+  missed setup by 37 ps at SS on tile 7's side; the post-route ECO gives
+  such a slice a later clock (section Clocks).
+- The tiles' inputs. The tile's timing view gives each input a scalar setup
+  and hold constraint and no transition limit, so the top's repair leaves
+  long deinterleave wires with slow edges at the tiles' pins (R15e: 674 of
+  2,400 inputs above 320 ps at SS) and the view does not charge for them.
+  Flat timing does: R15e misses setup by 19.0 ps there at SS while the
+  top's own timing passes.

@@ -181,6 +181,16 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - 0 (router)
      - 43.5% after global route
+   * - R15e
+     - ``vbus_decoder``
+     - bb6dedb
+     - post-route ECO of R15, every net routed again; GDS; whole sign-off, SIGNOFF PASS
+     - +13.9 (sign-off); -19.0 (flat)
+     - 0 (sign-off)
+     - +9.0 (sign-off, FF); +4.9 (flat, FF)
+     -
+     - 0 (router); 0 judged markers (sign-off deck)
+     - 327 cells added to R15
 
 The records:
 
@@ -189,4 +199,4 @@ The records:
 - R5, `the tile's clock tree and routing, first attempt <tile_backend.rst>`_
 - R6 and R8, `the tile's full passes <tile_full_pass.rst>`_
 - R7, `the top's clock tree <top_clock_tree.rst>`_
-- R9 to R15, `the top's full pass <top_full_pass.rst>`_
+- R9 to R15 and R15e, `the top's full pass <top_full_pass.rst>`_

@@ -350,3 +350,208 @@ tile 6 while its counter stands at the west end.
 Routed top: ``runs/pictures/top_routed.png`` (R15, supply nets and fill
 hidden). The top's scan flush on R15's final netlist passed: 9 chains,
 33,064 flops, 6,912 shift cycles on ``core_clk`` and 3,455 on ``mgmt_clk``.
+
+drc, lvs and grid on R15
+------------------------
+
+``signoff run signoff/vbus_decoder.toml --only drc,lvs,grid -j 3`` on R15's
+GDS: grid passed (321 s), lvs passed (702 s; the kit has no LVS deck, so the
+GDS's metal and vias were traced to the cells' pins), and the deck found no
+judged marker in the 216 of 1,080 windows it ran on (6,541 s, slower than
+R13's 85 minutes with a detailed route beside it). Its one failure was the
+pending row for M6.W.2, under which nothing failed any more: the six-row
+stacks of the grid answered R13's 219 markers. The row is removed.
+
+The event slice's path, read again
+----------------------------------
+
+The ECO session below read R15 with the flow's own extraction (the sign-off
+extraction's rules and cut resistances) and the flow constraints, and gave
+the sign-off figure for tile 7 (-37.0 ps). Worst setup slack at SS of the
+paths into each slice's registers and out of them:
+
+=====  ==============  ===============
+slice  into the slice  out of the slice
+=====  ==============  ===============
+0      +195.5 ps       +592.2 ps
+4      +137.5 ps       +285.7 ps
+5      +67.9 ps        +304.9 ps
+6      +29.4 ps        +178.4 ps
+7      -37.0 ps        +238.3 ps
+=====  ==============  ===============
+
+The record of R15 above says that the slice must be held beside its tile.
+That is not enough: the update unit decides the slice's ``out_ready`` in the
+same cycle from its holding register and its read decision, so a slice
+beside its tile would move the crossing to that path instead. Slice 7's
+paths out of it, its ready to the tile among them, had 238 ps to spare, so
+its registers can take their clock later. The ECO below does that.
+
+Post-route ECO (R15e)
+---------------------
+
+``make top-eco`` runs ``flow/vbus_decoder/eco_route.tcl`` on R15's routed
+database with the flow's own extraction of it (the sign-off extraction's
+rules and cut resistances; the two SPEF files differ only in how they write
+escaped names) and the flow constraints, at both corners in one session:
+
+- Event slices: a slice whose paths in are short of 40 ps at SS gets a BUFx4
+  between each of its leaves and its registers' clock pins, a step at a
+  time, while the paths out of it keep 80 ps. Slice 6 took one step (10 leaf
+  nets, +29.4 to +55.5 ps in, +178.4 to +147.8 ps out), slice 7 four steps
+  of about 23 ps each (6 leaf nets, -37.0 to +55.8 ps in, +238.3 to
+  +132.6 ps out): 34 clock buffers.
+- Repair: slew and load at 10% margin (8 slew misses), setup where a path
+  is short of 10 ps (2 endpoints, 4 buffers), hold where one is short of
+  10 ps under the flow constraints (291 endpoints, 102 hold insertions): 327
+  cells added in all, none resized, and only new cells move in
+  legalization.
+- Estimate after repair, changed nets from placement: setup +13.1 ps at SS,
+  hold +10.0 ps at FF.
+
+The first route kept the wires of every net that the ECO had not changed
+(621 nets to route). Detailed route swept the whole die in each of its first
+passes anyway (35 and 32 minutes, 30 GB), with 630 violations after the
+first and 139 after the second, and a quarter into the third it stopped on
+DRT-1231: no access point for the scan enable pin of ``g_counter[7].u_update/bypass_word[36]``, a
+register that the ECO had not touched, on a net that still had its wires. The stage now routes
+every net again from its guide (``ECO_REROUTE_ALL=1``): 52,253 nets,
+
+=========  ==========
+iteration  violations
+=========  ==========
+0          11,745
+1          899
+2          421
+3          4
+4          0
+=========  ==========
+
+in 1 h 10 min with 10 threads, 29.8 GB at the peak, and no antenna
+violation. The flow's report of the result, extracted, functional
+constraints: setup +13.9 ps at SS (into a counter memory's write data, an
+estimate since the memories' views are typical only), hold +9.0 ps at FF
+(a scan link between feeder registers). ``signoff run ... --only slack`` on
+it gave the same two figures and passed at every corner in both modes; its
+only failures were the three pending rows of R15, now removed.
+
+Sign-off of R15e
+----------------
+
+``signoff run signoff/vbus_decoder.toml -j 8 --record``, every check, on
+R15e's database and GDS, ended in SIGNOFF PASS after 61 minutes: 29
+checks passed, and frozen, antenna, rebuilt, faults and record had nothing
+to judge (the kit has no antenna rules; record wrote 16 figures to
+``runs/signoff.csv``).
+
+============  ==============================================================
+check         result
+============  ==============================================================
+lock          pass
+design        pass (14 items)
+bench         pass (16 runs; 1.0 beats a cycle, latency 6, spread 0)
+coverage      pass
+mutants       pass (2,568 s)
+gatesim       pass (24 runs)
+equiv, rtl    pass (equivalence with ``scan_en`` at 0)
+size          pass
+structure     pass (16 unread inputs listed)
+crossings     pass
+placement     pass
+macros        pass
+grid          pass
+routing       pass: no open, short or rule violation, nothing above M7
+power         pass: 140.8 mW, the tiles at 5.19 mW each (estimate)
+ir            pass: 1.89% on VDD, 2.01% on VSS (limit 2.5%, estimates)
+drc           pass: no judged marker in 216 of 1,080 windows (3,574 s)
+lvs           pass (traced to the cells' pins; the kit has no LVS deck)
+corners       pass
+parasitics    pass
+slack         pass: setup +13.9 ps at SS, hold +9.0 ps at FF, both modes
+clocks        pass: clock slew 50.2 ps at TT (limit 60); feeders within
+              49.4 ps of their mean arrival at SS (limit 50)
+electrical    pass: worst slew 313 ps at SS (limit 320) on the pins that
+              carry a limit; the tiles' inputs carry none
+sdc           pass
+constrained   pass
+exceptions    pass (15 exceptions, each with its reason)
+levels        pass
+goals         pass
+============  ==============================================================
+
+Worst setup path at SS, functional mode (sign-off's report, cut to its data
+path):
+
+::
+
+  Startpoint: g_counter[0].u_update/memory_write_addr[0]$_DFFE_PP_
+  Endpoint: g_counter[0].u_cnt_ram/u_macro (wdata_in[29])
+     0.5313 ^ g_counter[0].u_update/memory_write_addr[0]$_DFFE_PP_/CLK
+     0.6042 v .../QN (SDFHx1)
+     0.6949 v g_counter[0].u_update/hold31383/Y (HB4xp67)
+     0.9143 v g_counter[0].u_update/_1402_/Y (OR5x1)
+     1.0040 v g_counter[0].u_update/place20052/Y (BUFx5, fanout 40)
+     1.3390 v g_counter[0].u_update/_1678_/Y (OA21x2)
+     1.4764 v g_counter[0].u_cnt_ram/hold30882/Y (HB4xp67)
+     1.4788   data arrival time
+     1.5091 ^ g_counter[0].u_cnt_ram/u_macro/wclk
+     1.4927   data required time (uncertainty 30 ps, setup 50 ps)
+     0.0139   slack (MET)
+
+The memory's typical-only view makes this an estimate. Three of the cells
+on it are hold buffers that repair put in front of the memory's 50 ps hold
+requirement.
+
+Flat timing of R15e
+-------------------
+
+``make flat-timing`` on R15e and R8, each extracted in its own session,
+all eight tiles flat:
+
+===========  ===================================  =============================
+session      setup                                hold
+===========  ===================================  =============================
+SS, func     -19.0 ps, 2 endpoints (top to tile)  +20.7 ps
+SS, shift    +572.1 ps                            +30.1 ps
+FF, func     +275.7 ps                            +4.9 ps (tile to tile +16.9,
+                                                  top to tile +25.4)
+FF, shift    +727.6 ps                            +9.0 ps
+===========  ===================================  =============================
+
+The two setup misses run from the feeder registers of lanes 125 and 127 into
+tile 7's input register (``cw_data[15]`` -19.0 ps, ``cw_data[13]`` -0.2 ps).
+Sign-off times the same path through the tile's Liberty view and gives it
++64.2 ps. The difference is the view's: write_timing_model gave every input
+of the tile a scalar setup and hold constraint (-135.6 ps of setup at
+``cw_data[15]``), so the slew at the pin does not enter it. The top's last
+repeater, a BUFx5, reaches that pin through 232 ps of wire, and the edge
+arrives with 704 ps of slew at SS. Flat, the path from the pin to the
+register then takes 117 ps, most of it in the tile's input buffer, where the
+view allows about 33 ps. A session on R15e with the sign-off extraction at
+SS counted 674 of the 2,400 tile inputs above 320 ps of slew, the worst
+1,091 ps at ``u_tile_6/cw_data[32]``. The tile's view gives its pins no
+transition limit, so neither the flow's repair nor the sign-off electrical
+check sees them. Next: a transition limit on the tile's inputs for repair
+(in the view or the flow constraints) and views whose constraints follow the
+input slew. R13's flat misses (hold -36.5 ps at FF, top to tile; setup -38.8
+ps at SS, tile to top) are gone.
+
+The script's rule that leaves drivers with no load out of the count of
+unannotated drivers was seen to fail on a bad input: with the parasitics of
+one loaded top net taken out of R15's SPEF at SS, the functional session
+failed with "1 loaded drivers unannotated" (R15's own flat figure at SS was
+setup -45.1 ps at 8 endpoints, its event path among them).
+
+The top's scan flush on R15e's final netlist passed (9 chains, 33,064
+flops, 6,912 shift cycles on ``core_clk`` and 3,455 on ``mgmt_clk``), and
+its SLVT share is 10.0% of its own cells (4,766 of 47,719; limit 35%).
+Routed top: ``runs/pictures/top_routed.png`` (R15e).
+
+The ECO stage after R15e
+------------------------
+
+The stage now holds every pin, the tiles' inputs among them, to the cells'
+320 ps slew limit at SS (``ECO_DESIGN_SLEW_PS``; the timer takes no limit on
+a single pin). A trial on R15e with the global route only added 1,149
+buffers on 788 nets, left no slew miss, and estimated setup +13.9 ps at SS
+and hold +10.0 ps at FF. It has not been routed or signed off.

@@ -23,6 +23,16 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(ECO_RC_TCL)
 
+# TILE INPUT SLEW
+# The tile's view gives its inputs no transition limit, so repair leaves slow
+# edges at them (R15e: 674 of 2,400 inputs above 320 ps at SS). With
+# ECO_DESIGN_SLEW_PS set, the whole design gets that limit, the tiles' pins
+# with it (the timer takes no limit on a pin).
+if {[info exists ::env(ECO_DESIGN_SLEW_PS)] && $::env(ECO_DESIGN_SLEW_PS) ne ""} {
+  set_max_transition $::env(ECO_DESIGN_SLEW_PS) [current_design]
+  utl::info FLW 989 "Every pin limited to $::env(ECO_DESIGN_SLEW_PS) ps of slew."
+}
+
 # ESCAPED SLASHES
 # The tree builder escapes the slashes in names under a kept module. The
 # flow's own extraction keeps them escaped, while the sign-off extraction
@@ -283,9 +293,9 @@ global_route -end_incremental
 # With ECO_REROUTE_ALL=1 every net loses its wires and keeps its guide, so
 # that the detailed route starts from the global route for all of them. An
 # incremental route of R15's ECO kept the other nets' wires and stopped on
-# DRT-1231 in its third pass, on the scan enable pin of a register that the
-# ECO did not touch, after 70 minutes: the router gives no access point to a
-# pin whose net it found already routed.
+# DRT-1231 (no access point) in its third pass, after 67 minutes, on the scan
+# enable pin of a register that the ECO did not touch. Why that pin had no
+# access point was not found.
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   set unwired 0
   foreach net [$block getNets] {

@@ -167,7 +167,9 @@ top-final: top-route
 # event slices that are short of 40 ps at SS take their clock late, setup is
 # repaired where a path is short of 10 ps, hold where one is short of 10 ps
 # under the flow constraints, and every net is routed again from its guide
-# (eco_route.tcl, section DETAILED ROUTE, says why). The
+# (eco_route.tcl, section DETAILED ROUTE, says why). Every pin, the tiles'
+# inputs among them, is held to the cells' own 320 ps slew limit at SS: the
+# tile's view gives its inputs none, and R15e had 674 of them above it. The
 # result is a flow variant of its own, finished and streamed by the flow as
 # the base run is, and it is the one that sign-off reads.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vbus_decoder/eco
@@ -176,6 +178,7 @@ TOP_FILL_CELLS := $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECA
 TOP_ECO_SETTINGS := ECO_THREADS=10 ECO_HOLD_MARGIN=10 ECO_SETUP_RESERVE=80 ECO_SETUP_MARGIN_PS=10 \
 	ECO_SKEW_TARGET_PS=40 ECO_SKEW_STEP_PS=40 ECO_SKEW_MAX_BUFFERS=5 ECO_SKEW_CELL=BUFx4_ASAP7_75t_L \
 	ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_ROUTE_ITERATIONS=64 ECO_PLAIN_NAMES=0 ECO_REROUTE_ALL=1 \
+	ECO_DESIGN_SLEW_PS=320 \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 TOP_ECO_ROUTE_RUN = mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/vbus_decoder/eco && \
 	$(TOP_ECO_SETTINGS) ECO_LIBS_SLOW="$(TOP_LIBS_SS)" ECO_LIBS_FAST="$(TOP_LIBS_FF)" \
