@@ -123,8 +123,10 @@ proc slice_registers {k} {
 proc worst_path_slack {direction cells} {
   set ends [sta::find_timing_paths -path_delay max -corner slow $direction $cells \
     -group_path_count 1 -endpoint_path_count 1]
+  # A slice always has timed paths in and out: none found means the search
+  # is wrong, and the ECO stops rather than skip the slice.
   if {[llength $ends] == 0} {
-    return 1e9
+    utl::error FLW 990 "No timed path $direction the event slice registers [get_full_name [lindex $cells 0]] and the rest."
   }
   return [get_property [lindex $ends 0] slack]
 }
