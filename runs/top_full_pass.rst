@@ -553,8 +553,9 @@ The ECO stage after R15e
 The stage now holds every pin, the tiles' inputs among them, to the cells'
 320 ps slew limit at SS (``ECO_DESIGN_SLEW_PS``; the timer takes no limit on
 a single pin). The slice step also stops with FLW-0990 when it finds no
-timed path into or out of a slice, where it used to take the slice as
-having room; that was seen to fail once on a tap cell given as the slice's
-registers in a session on R15e. A trial on R15e with the global route only added 1,149
-buffers on 788 nets, left no slew miss, and estimated setup +13.9 ps at SS
-and hold +10.0 ps at FF. It has not been routed or signed off.
+timed path into or out of a slice, where it used to take the slice as having
+room; that was seen to fail once on a tap cell given as the slice's
+registers in a session on R15e. A trial on R15e with the global route only
+added 1,149 buffers on 788 nets, left no slew miss, and estimated setup
++13.9 ps at SS and hold +10.0 ps at FF. It has not been routed or signed
+off.
