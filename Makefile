@@ -228,6 +228,12 @@ TOP_SYNTH_NETLIST ?= build/vbus_decoder/results/asap7/vbus_decoder/base/1_2_yosy
 # outside CI. The tile's views are written once its routed database is
 # current, which a new make reads, so the steps run one after another. Every
 # check runs, and the target fails at the end if any of them failed.
+# SIGNOFF_JOBS sets each sign-off run's jobs; SIGNOFF_ARGS=--record writes the
+# runs' figures to runs/signoff.csv, so the tile's run ends before the top's
+# starts. With make -j2 the top's run and the project's checks go two at a
+# time.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 PROJECT_CHECKS := tile-scan top-scan tile-final-targets top-final-targets flat-timing check-x
 .PHONY: signoff signoff-tile signoff-top $(PROJECT_CHECKS)
 
@@ -235,13 +241,14 @@ signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views
 	$(MAKE) top-eco
-	$(MAKE) -k signoff-tile signoff-top $(PROJECT_CHECKS)
+	status=0; $(MAKE) signoff-tile || status=1; \
+	  $(MAKE) -k signoff-top $(PROJECT_CHECKS) || status=1; exit $$status
 
 signoff-tile: tile-final
-	signoff run signoff/rs_tile.toml -j 4
+	signoff run signoff/rs_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: top-eco
-	signoff run signoff/vbus_decoder.toml -j 4
+	signoff run signoff/vbus_decoder.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the target fails at the end if any of them failed.
