@@ -191,6 +191,18 @@ Figures that rest on the memories' typical-only views are estimates.
      -
      - 0 (router); 0 judged markers (sign-off deck)
      - 327 cells added to R15
+   * - R15f
+     - ``vbus_decoder``
+     - 42c1b45
+     - post-route ECO of R15 with every pin held to 320 ps of slew, every
+       net routed again; GDS; ``make signoff`` on the built stages, both
+       levels SIGNOFF PASS, every project check passed
+     - +14.3 (sign-off); +14.3 (flat)
+     - 0 (sign-off)
+     - +8.9 (sign-off, FF); +5.8 (flat, FF)
+     -
+     - 0 (router); 0 judged markers (sign-off deck)
+     - 1,475 cells added to R15
 
 The records:
 
@@ -199,4 +211,4 @@ The records:
 - R5, `the tile's clock tree and routing, first attempt <tile_backend.rst>`_
 - R6 and R8, `the tile's full passes <tile_full_pass.rst>`_
 - R7, `the top's clock tree <top_clock_tree.rst>`_
-- R9 to R15 and R15e, `the top's full pass <top_full_pass.rst>`_
+- R9 to R15, R15e and R15f, `the top's full pass <top_full_pass.rst>`_

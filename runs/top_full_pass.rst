@@ -347,9 +347,10 @@ cycle through 745 ps of buffered wire. The slice must be held beside its
 tile. The one hold miss is a scan link to a register that stands beside
 tile 6 while its counter stands at the west end.
 
-Routed top: ``runs/pictures/top_routed.png`` (R15, supply nets and fill
-hidden). The top's scan flush on R15's final netlist passed: 9 chains,
-33,064 flops, 6,912 shift cycles on ``core_clk`` and 3,455 on ``mgmt_clk``.
+The routed picture of R15 (supply nets and fill hidden) was committed then;
+``runs/pictures/top_routed.png`` now shows R15f. The top's scan flush on
+R15's final netlist passed: 9 chains, 33,064 flops, 6,912 shift cycles on
+``core_clk`` and 3,455 on ``mgmt_clk``.
 
 drc, lvs and grid on R15
 ------------------------
@@ -545,17 +546,104 @@ setup -45.1 ps at 8 endpoints, its event path among them).
 The top's scan flush on R15e's final netlist passed (9 chains, 33,064
 flops, 6,912 shift cycles on ``core_clk`` and 3,455 on ``mgmt_clk``), and
 its SLVT share is 10.0% of its own cells (4,766 of 47,719; limit 35%).
-Routed top: ``runs/pictures/top_routed.png`` (R15e).
 
-The ECO stage after R15e
-------------------------
+Slew-limited ECO (R15f)
+-----------------------
 
-The stage now holds every pin, the tiles' inputs among them, to the cells'
-320 ps slew limit at SS (``ECO_DESIGN_SLEW_PS``; the timer takes no limit on
-a single pin). The slice step also stops with FLW-0990 when it finds no
-timed path into or out of a slice, where it used to take the slice as having
-room; that was seen to fail once on a tap cell given as the slice's
-registers in a session on R15e. A trial on R15e with the global route only
-added 1,149 buffers on 788 nets, left no slew miss, and estimated setup
-+13.9 ps at SS and hold +10.0 ps at FF. It has not been routed or signed
-off.
+The ECO stage now holds every pin, the tiles' inputs among them, to the
+cells' 320 ps slew limit at SS (``ECO_DESIGN_SLEW_PS``; the timer takes no
+limit on a single pin, so the limit is the design's). The slice step also
+stops with FLW-0990 when it finds no timed path into or out of a slice,
+where it used to take the slice as having room; that was seen to fail once
+on a tap cell given as the slice's registers in a session on R15e.
+
+R15f is ``make top-eco`` of commit 42c1b45 on R15, 10 threads:
+
+- Before: setup -37.0 ps at SS, hold -24.6 ps at FF, 676 slew misses.
+- Event slices: the same steps as R15e (slice 6 one, slice 7 four; 34
+  clock buffers).
+- Repair: 1,148 buffers on 786 nets for slew, 4 for setup, 102 hold
+  insertions; 1,475 cells added, none resized. Estimate after repair:
+  setup +13.1 ps at SS, hold +10.0 ps at FF, no slew miss.
+- Detailed route of every net from its guide: 11,351, 896, 429, 12 and 0
+  violations after passes 0 to 4, 1 h 8 min, 29.4 GB at the peak, no
+  antenna violation.
+- The flow's report of the result, extracted: setup +14.3 ps at SS, hold
+  +8.9 ps at FF.
+
+``make -j2 signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` then ran the
+whole target on the built stages, which make found unchanged by their keys
+and kept (tile R8, its views, the top's R15 stages, R15f): both sign-off
+runs and every project check. Nothing was rebuilt from synthesis in it.
+
+================  ==========================================================
+step              result
+================  ==========================================================
+tile sign-off     SIGNOFF PASS (26 passed), 9 minutes; its figures unchanged
+top sign-off      SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, faults
+                  and record had nothing to judge), 58 minutes
+tile scan flush   pass, 4 chains, 3,421 flops
+top scan flush    pass, 9 chains, 33,064 flops
+stage balance     pass; sink pins: pass, 21 at most (limit 24)
+SLVT share        tile 3.6%, top 9.8% of its own cells (4,766 of 48,867)
+flat timing       pass at SS and FF in both modes
+four-state check  pass on the RTL and on the synthesized netlists
+================  ==========================================================
+
+The top's sign-off figures, each the worst over both modes:
+
+============  ==============================================================
+check         result
+============  ==============================================================
+slack         setup +14.3 ps at SS (into a counter memory's write data, an
+              estimate), +225.7 ps at TT, +296.6 ps at FF; hold +30.5 ps at
+              SS, +17.2 ps at TT, +8.9 ps at FF (a scan link between feeder
+              registers)
+clocks        clock slew 50.3 ps at TT (limit 60); feeders within 47.8 ps of
+              their mean arrival at SS (limit 50); core_clk at the port
+              registers 510/384/316 ps at SS/TT/FF
+electrical    worst slew 307 ps at SS (limit 320) on the pins that carry a
+              limit; the tiles' inputs carry none
+ir            1.89% on VDD, 2.01% on VSS (limit 2.5%, estimates)
+power         141.3 mW, the tiles at 5.19 mW each (estimate)
+drc           no judged marker in 216 of 1,080 windows (3,010 s)
+routing       1,028,923 um of wire, 463,756 vias, nothing above M7
+lvs, grid     pass
+============  ==============================================================
+
+Flat timing of R15f with R8 (``make flat-timing``, in the target above and
+once before it, the same figures):
+
+===========  ===============================  ===============================
+session      setup                            hold
+===========  ===============================  ===============================
+SS, func     +14.3 ps (top to tile +61.5,     +21.8 ps
+             tile to top +37.6)
+SS, shift    +568.6 ps                        +30.5 ps
+FF, func     +311.9 ps                        +5.8 ps (tile to top +14.3,
+                                                top to tile +27.8)
+FF, shift    +723.9 ps                        +8.9 ps
+===========  ===============================  ===============================
+
+R15e's two setup misses into tile 7 are gone: the top-to-tile paths have
+61.5 ps at SS, where R15e had -19.0 ps.
+
+Tile inputs left slow
+~~~~~~~~~~~~~~~~~~~~~
+
+A session on R15f with the sign-off extraction at SS counted 40 of the
+2,400 tile inputs above 320 ps of slew, against 674 on R15e; the worst is
+``u_tile_0/cw_data[253]`` at 501 ps. Each is driven by a cell of the flow's
+own, none by an ECO buffer: 21 by the placement repair's buffers and 19 by
+the feeders' inverters. On R15 (the flow's extraction) the same 40 pins had
+167 to 288 ps, under the repair's 10% margin, so the repair left them
+alone. Routing every net again from the same guides then loaded them more:
+``net20899``, the worst one, went from 21.0 fF to 47.9 fF with its guides
+unchanged. Flat timing counts these edges in its delays and passes; the
+sign-off electrical check cannot see them, since the tile's view gives its
+inputs no limit. Next: repair them on the ECO's routed result with its own
+extraction, where the route no longer changes, or give the tile's view a
+transition limit on its inputs so that the top's repair sees them before
+routing.
+
+Routed top: ``runs/pictures/top_routed.png`` (R15f).

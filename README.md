@@ -13,45 +13,48 @@ and a top level.
 
 ![Routed tile (R8): 16,913 cells on 90.3 x 45.1 um, M2 to M6](runs/pictures/tile_routed.png)
 
-![Routed top (R15e): eight tiles in a row, the west end and the south band](runs/pictures/top_routed.png)
+![Routed top (R15f): eight tiles in a row, the west end and the south band](runs/pictures/top_routed.png)
 
-The tile `rs_tile` is signed off: run R8 of the RTL of commit abd297c went
-from synthesis to GDS and `signoff run signoff/rs_tile.toml` ended in
-SIGNOFF PASS. The top's R15 (flow of 9b8cbc8, RTL of bf780e1) routed with no
-violation and failed sign-off on slack only (tile 7's event path, -37.0 ps
-at SS). Its post-route ECO, R15e (the `top-eco` stage of bb6dedb), gives the
-event slices that are short at SS a later clock, repairs setup and hold on
-the flow's own extraction and routes every net again. The whole `signoff run
-signoff/vbus_decoder.toml` on R15e ended in SIGNOFF PASS (29 checks passed,
-5 with nothing to judge). The top is not closed yet: flat timing of R15e
-with the routed tile fails setup at SS by 19.0 ps on two paths from the
-feeders into tile 7, because the tile's timing view does not charge for slow
-edges at its inputs, and 674 of them are slower than the cells' limit. The
-ECO stage now holds them to it; that run has not been routed or signed off.
-The RTL is frozen at bf780e1. Tile figures come from R8 (abd297c), the top's
-from R15e unless marked. See runs/top_full_pass.rst.
+Both levels are signed off at 1.0 GHz. The tile `rs_tile`, run R8 of the
+RTL of commit abd297c, went from synthesis to GDS. The top's R15 (flow of
+9b8cbc8, RTL of bf780e1) routed with no violation and missed setup by
+37.0 ps at SS on tile 7's event path; its post-route ECO R15f (the
+`top-eco` stage as of 42c1b45) gives the event slices that are short at SS
+a later clock, repairs every pin that it finds above the cells' 320 ps
+slew limit, repairs
+setup and hold on the flow's own extraction and routes every net again.
+`make signoff` of commit e1ef3a9, run on the built stages, ended in SIGNOFF
+PASS at both levels (`signoff run` of each), and every project check beside
+it passed: flat timing of the top with all eight routed tiles at SS and FF
+in both modes (setup +14.3 ps at SS, hold +5.8 ps at FF), the scan flush at
+both levels, stage balance, sink pins, the SLVT share and the four-state
+reset check. Still open: 40 of the 2,400 tile inputs see more than 320 ps
+of slew at SS, which the tile's view gives no limit to, and `make signoff`
+has not rebuilt everything from synthesis in one run. The RTL is frozen at
+bf780e1. Tile figures come from R8 (abd297c), the top's from R15f unless
+marked. See runs/top_full_pass.rst.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | tile +33.8 ps (sign-off, extracted); top +13.9 ps (sign-off, into a counter memory, an estimate); flat -19.0 ps at 2 endpoints, feeders into tile 7 | R8, R15e, R15e |
-| hold | met at every corner | tile +7.8 ps at FF (sign-off); top +9.0 ps at FF in both modes (sign-off); flat +4.9 ps at FF | R8, R15e |
+| core clock, setup at SS | 1.0 GHz | tile +33.8 ps (sign-off, extracted); top +14.3 ps (sign-off, into a counter memory, an estimate); flat +14.3 ps (top to tile +61.5) | R8, R15f, R15f |
+| hold | met at every corner | tile +7.8 ps at FF (sign-off); top +8.9 ps at FF in both modes (sign-off); flat +5.8 ps at FF | R8, R15f |
 | management clock | 500 MHz, asynchronous | constrained; crossings bounded | R3 |
 | throughput | one beat per cycle | 1.0 beats per cycle | bench test=workload |
 | latency | at most 14 cycles, the same for every codeword | 6 cycles, spread 0 | every top bench run |
 | results against the reference model | bit-exact | every cycle of 12 top and 5 tile runs | bench |
 | stage balance (requirement 4) | within 150 ps of the tile's worst path | T2 39.4, T3 17.9, T4 10.5, T5 10.3 ps behind | R8 (routed) |
 | sink pins of syndrome and locator registers (requirement 5) | at most 24 | 21 (R6 had 25 and failed) | R8 (routed) |
-| SLVT share | at most 35% per level | tile 3.6%, top 10.0% of its own cells | R8, R15e |
+| SLVT share | at most 35% per level | tile 3.6%, top 9.8% of its own cells | R8, R15f |
 | tile outline | 2:1 at 62% starting utilization | 90.3 x 45.1 um, 69.0% before fill | R8 |
 | tile clock | sign-off clock check | insertion 225 ps SS, 129 ps FF; skew 51.6 ps; slew 23.2 ps | R8 |
-| top clock | sign-off clock check | core_clk at the port registers 510 ps SS, 316 ps FF (mean); feeders within 49 ps of the mean; clock slew 50.2 ps at TT (limit 60) | R15, R15e |
+| top clock | sign-off clock check | core_clk at the port registers 510 ps SS, 316 ps FF (mean); feeders within 47.8 ps of the mean; clock slew 50.3 ps at TT (limit 60) | R15f |
 | top channels | at most 10 um | 5.4 um | R3 |
 | south band routing | no overflow | 0 overflow at the top's global route, 17.4% used | R15 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.23%; top 1.89% VDD, 2.01% VSS (sign-off, estimates: the memories' views are typical only; R13: 7.5%) | R8, R15e |
-| power | | tile 5.19 mW at TT with the workload's activity; top 140.8 mW with the tiles at 5.19 mW each (sign-off, an estimate: memory power from Liberty and the stated macro figures) | R8, R15e |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top PASS (whole run); flat timing of the top fails at SS by 19.0 ps | R8, R15e |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.23%; top 1.89% VDD, 2.01% VSS (sign-off, estimates: the memories' views are typical only; R13: 7.5%) | R8, R15f |
+| power | | tile 5.19 mW at TT with the workload's activity; top 141.3 mW with the tiles at 5.19 mW each (sign-off, an estimate: memory power from Liberty and the stated macro figures) | R8, R15f |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top PASS (whole runs, in `make signoff`); flat timing of the top passes at SS and FF in both modes | R8, R15f |
 
 Cells: the tile has 14,607 cells after synthesis (13,949 logic cells, 3,421
 flops) and 16,913 after routing (R8). The plan estimated 25,000. The queue
@@ -82,41 +85,47 @@ Closed:
   no word that is used (`scripts/prove_mutant_counter_ram`, run in CI); the
   memory's own model is outside that proof (doc/plan.rst, section
   Verification).
-- The top's scan flush on R13's, R15's and R15e's final netlists: 9 chains,
-  33,064 flops with the tiles'.
-- The top, R15e (RTL of bf780e1, flow of 9b8cbc8, post-route ECO of
-  bb6dedb): GDS, and the whole `signoff run signoff/vbus_decoder.toml`
+- The top's scan flush on R13's, R15's, R15e's and R15f's final netlists:
+  9 chains, 33,064 flops with the tiles'.
+- The top, R15f (RTL of bf780e1, flow of 9b8cbc8, post-route ECO as of
+  42c1b45): GDS, and the whole `signoff run signoff/vbus_decoder.toml`
   (every check, both modes, every corner) ended in SIGNOFF PASS: 29 checks
   passed, and frozen, antenna, rebuilt, faults and record had nothing to
-  judge (record: the run wrote its figures). Its
-  figures are recorded in runs/signoff.csv. The project's checks on it: scan
-  flush, SLVT share (10.0%) and flat timing at FF and in shift mode pass.
+  judge (record: the run wrote its figures to runs/signoff.csv).
+- `make signoff` (commit e1ef3a9, `make -j2 signoff SIGNOFF_JOBS=8
+  SIGNOFF_ARGS=--record`) ran every step on the built stages, which make
+  kept by their keys: SIGNOFF PASS at both levels, and the project's checks
+  passed: flat timing of the top with the eight routed tiles at SS and FF in
+  both modes (setup +14.3 ps at SS, hold +5.8 ps at FF), the scan flush at
+  both levels, stage balance, sink pins (21, limit 24), the SLVT share
+  (tile 3.6%, top 9.8%) and the four-state reset check on the RTL and the
+  synthesized netlists.
 - Flat timing's rule for drivers without a load was seen to fail on a bad
   input (runs/top_full_pass.rst, Flat timing of R15e).
 
 Open:
 
-- Flat timing of R15e fails setup at SS by 19.0 ps on two paths from the
-  feeders into tile 7, which sign-off passes through the tile's view
-  (+64.2 ps). The tile's view has scalar input constraints and no transition
-  limit: 674 of the 2,400 tile inputs see more than 320 ps of slew at SS
-  (worst 1,091 ps), which neither the flow's repair nor sign-off checks.
-  Next: a transition limit on the tile's inputs, views whose constraints
-  follow the input slew, and the top's repair again.
-- R15e was made by the ECO stage as of bb6dedb. Since then the stage holds
-  every pin, the tiles' inputs among them, to the cells' 320 ps slew limit
-  (`ECO_DESIGN_SLEW_PS`). On R15e with global routing only, that added
-  1,149 buffers on 788 nets and left no slew miss, with setup +13.9 ps at SS
-  and hold +10.0 ps at FF estimated; it has not been routed or signed off,
-  and flat timing has not run on it.
-- `make signoff` (the full rebuild with the sign-off command and the
-  project's checks) has not run end to end. Its four-state check passes on
-  the RTL of bf780e1 and on the netlists of R12.
+- 40 of the 2,400 tile inputs see more than the cells' 320 ps slew at SS on
+  R15f (worst 501 ps at `u_tile_0/cw_data[253]`; R15e had 674, worst
+  1,091 ps). The ECO left them alone, under its 10% margin on R15's
+  extraction, and routing every net again loaded them more. The tile's
+  view gives its inputs no transition limit, so the sign-off electrical
+  check does not see them; flat timing counts their delay and passes. Next:
+  repair them on the ECO's routed result with its own extraction, or give
+  the tile's view a transition limit on its inputs.
+- The tile's view gives each input a scalar setup and hold constraint, so
+  the slew at a tile's pin does not enter the top's own timing; only flat
+  timing charges for it (runs/top_full_pass.rst, Flat timing of R15e).
+- `make signoff` has not rebuilt both levels from synthesis in one run: its
+  run above kept the built stages by their keys. Each stage was built by the
+  committed flow, at different commits (runs/README.rst).
 - Duplicates to be merged the next time the tile is rerun, since each merge
   changes the signed-off tile's stage keys: the scan-enable buffer block of
   the two enable.tcl files, the chain loop of flow/lib/chain.tcl and
   flow/lib/stitch.tcl, the flop-keeping lines of the two synth.tcl files, and
-  the stage rules of the top's rules.mk and the tile's Makefile.
+  the stage rules of the top's rules.mk and the tile's Makefile. The
+  four-state benches (tb/xcheck) repeat the port lists and clock lines of
+  the sign-off benches, which are frozen with the RTL.
 - The flow constraints' comment on the scan inputs speaks of the shift
   mode's port budgets, but the file sets a 400 ps input delay at the
   functional clock; the comment is wrong, and the file is in the tree
@@ -147,5 +156,6 @@ the SLVT share), `make tile-scan` (scan flush), `make top-place`,
 `make top-cts`, `make top-route`, `make top-final`, `make top-eco` (the
 post-route ECO, whose result sign-off reads), `make top-scan`,
 `make flat-timing`, `make check-x` (the four-state reset check) and
-`make signoff` (everything, outside CI). Results go to build/, which is not
+`make signoff` (everything, outside CI; `SIGNOFF_ARGS=--record` writes the
+figures to runs/signoff.csv, `SIGNOFF_JOBS` sets each run's jobs). Results go to build/, which is not
 committed.
