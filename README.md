@@ -20,9 +20,9 @@ RTL of commit abd297c, went from synthesis to GDS. The top's R15 (flow of
 9b8cbc8, RTL of bf780e1) routed with no violation and missed setup by
 37.0 ps at SS on tile 7's event path; its post-route ECO R15f (the
 `top-eco` stage as of 42c1b45) gives the event slices that are short at SS
-a later clock, repairs every pin that it finds above the cells' 320 ps
-slew limit, repairs
-setup and hold on the flow's own extraction and routes every net again.
+a later clock, buffers every pin that it finds above the cells' 320 ps
+slew limit, repairs setup and hold on the flow's own extraction and routes
+every net again.
 `make signoff` of commit e1ef3a9, run on the built stages, ended in SIGNOFF
 PASS at both levels (`signoff run` of each), and every project check beside
 it passed: flat timing of the top with all eight routed tiles at SS and FF
