@@ -590,6 +590,15 @@ flat timing       pass at SS and FF in both modes
 four-state check  pass on the RTL and on the synthesized netlists
 ================  ==========================================================
 
+The target's project checks did not include the tile's floorplan check
+(``scripts/check_floorplan``, ``make tile-check``: utilization, outline,
+pins, scan), which CI runs on its own placement; it is now one of them. Run
+alone on R8's databases it passed (62.2% of the core before placement,
+64.5% placed with taps, limit 75%), and it failed as it should on a bad
+input: R8's placed database with 1,600 DECAPx10 cells added read 77.1%.
+The constraints set no transition limit on clock pins, so no project check
+of clock-pin slew runs; sign-off checks it at TT.
+
 The top's sign-off figures, each the worst over both modes:
 
 ============  ==============================================================

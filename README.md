@@ -99,7 +99,11 @@ Closed:
   both modes (setup +14.3 ps at SS, hold +5.8 ps at FF), the scan flush at
   both levels, stage balance, sink pins (21, limit 24), the SLVT share
   (tile 3.6%, top 9.8%) and the four-state reset check on the RTL and the
-  synthesized netlists.
+  synthesized netlists. The tile's floorplan check (utilization 64.5%
+  placed, limit 75%) joined the target's checks after that run and passed
+  alone on R8; it was seen to fail on a bad input (77.1%). No check of
+  clock-pin slew runs beside sign-off's, since the constraints set no
+  transition limit on clock pins.
 - Flat timing's rule for drivers without a load was seen to fail on a bad
   input (runs/top_full_pass.rst, Flat timing of R15e).
 
