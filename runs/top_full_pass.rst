@@ -596,8 +596,15 @@ pins, scan), which CI runs on its own placement; it is now one of them. Run
 alone on R8's databases it passed (62.2% of the core before placement,
 64.5% placed with taps, limit 75%), and it failed as it should on a bad
 input: R8's placed database with 1,600 DECAPx10 cells added read 77.1%.
-The constraints set no transition limit on clock pins, so no project check
-of clock-pin slew runs; sign-off checks it at TT.
+The stage-balance and SLVT-share checks were seen to fail on bad inputs
+too: with R8's constraints plus a 300 ps limit into the correction stage's
+output registers, stage balance found T2 to T4 700 to 729 ps short of the
+tile's worst path and failed; with every LVT cell of R8 swapped for its
+SLVT twin, the SLVT share read 100% and failed. The sink-pin check failed
+on R6 itself (25 sink pins), the scan flush on a broken chain and the
+four-state check on bad inputs when they were written. The constraints set
+no transition limit on clock pins, so no project check of clock-pin slew
+runs; sign-off checks it at TT.
 
 The top's sign-off figures, each the worst over both modes:
 
