@@ -121,8 +121,9 @@ Open:
   the slew at a tile's pin does not enter the top's own timing; only flat
   timing charges for it (runs/top_full_pass.rst, Flat timing of R15e).
 - `make signoff` has not rebuilt both levels from synthesis in one run: its
-  run above kept the built stages by their keys. Each stage was built by the
-  committed flow, at different commits (runs/README.rst).
+  run above kept the built stages, whose keys (the content of their inputs)
+  equal the committed files'; they were built by earlier runs
+  (runs/README.rst).
 - Duplicates to be merged the next time the tile is rerun, since each merge
   changes the signed-off tile's stage keys: the scan-enable buffer block of
   the two enable.tcl files, the chain loop of flow/lib/chain.tcl and
