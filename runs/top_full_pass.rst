@@ -662,4 +662,15 @@ extraction, where the route no longer changes, or give the tile's view a
 transition limit on its inputs so that the top's repair sees them before
 routing.
 
+A trial of the first of these, outside the flow: ``eco_route.tcl`` with
+R15f as its input, its own extraction, no slice step and the incremental
+route (``ECO_REROUTE_ALL=0``). Its timer found the same 40 slew misses;
+repair buffered 79 nets above the 10% margin (94 buffers) and added 3 hold
+buffers, 122 cells and 228 nets to route in all. Detailed route swept the
+whole die in each pass (3,416 violations after 24 minutes, 199 after 27
+more) and stopped in its third pass on DRT-1231, no access point for the
+scan enable pin of ``g_counter[7].u_update/bypass_word[36]``: the same pin
+on which R15's first incremental ECO route stopped. That pin's net
+(``net34800``, 34 pins) is the one to route again with the changed ones.
+
 Routed top: ``runs/pictures/top_routed.png`` (R15f).
