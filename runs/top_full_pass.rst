@@ -673,4 +673,12 @@ scan enable pin of ``g_counter[7].u_update/bypass_word[36]``: the same pin
 on which R15's first incremental ECO route stopped. That pin's net
 (``net34800``, 34 pins) is the one to route again with the changed ones.
 
+The same trial again with ``ECO_EXTRA_NETS=net34800`` (229 nets to route)
+routed through: 3,424, 202, 170, 4 and 0 violations, 1 h 0 min on 10
+threads, 29.4 GB, no antenna violation. Extracted in a session of its own
+with the flow's rules, at SS under the functional constraints: no tile input
+above 320 ps (worst 314.4 ps at ``u_tile_5/cw_data[58]``), worst setup
+slack +14.3 ps. This result is a trial: it was neither made by a stage of
+the flow nor signed off, and flat timing has not run on it.
+
 Routed top: ``runs/pictures/top_routed.png`` (R15f).

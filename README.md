@@ -114,9 +114,12 @@ Open:
   1,091 ps). The ECO left them alone, under its 10% margin on R15's
   extraction, and routing every net again loaded them more. The tile's
   view gives its inputs no transition limit, so the sign-off electrical
-  check does not see them; flat timing counts their delay and passes. Next:
-  repair them on the ECO's routed result with its own extraction, or give
-  the tile's view a transition limit on its inputs.
+  check does not see them; flat timing counts their delay and passes. A
+  trial second round on R15f, outside the flow (repair on its own
+  extraction, incremental route with the scan enable net on which the
+  router had stopped), left no tile input above 320 ps (worst 314.4 ps) and
+  setup at +14.3 ps; it is not a stage of the flow yet and is not signed
+  off (runs/top_full_pass.rst, Tile inputs left slow).
 - The tile's view gives each input a scalar setup and hold constraint, so
   the slew at a tile's pin does not enter the top's own timing; only flat
   timing charges for it (runs/top_full_pass.rst, Flat timing of R15e).
