@@ -605,7 +605,7 @@ Risks
   long deinterleave wires with slow edges at the tiles' pins (R15e: 674 of
   2,400 inputs above 320 ps at SS) and the view does not charge for them.
   Flat timing does: R15e missed setup by 19.0 ps there at SS while the
-  top's own timing passed. The post-route ECO now holds every pin to
-  320 ps; R15f passes flat timing (+14.3 ps at SS) but still has 40 tile
-  inputs above 320 ps (worst 501 ps), on nets that routing every net again
-  loaded more after the repair had judged them.
+  top's own timing passed. The post-route ECO now buffers every pin that
+  it estimates above 320 ps; R15f passes flat timing (+14.3 ps at SS) but
+  still has 40 tile inputs above 320 ps (worst 501 ps), on nets that
+  routing every net again loaded more after the repair had judged them.

@@ -168,9 +168,10 @@ top-final: top-route
 # repaired where a path is short of 10 ps, hold where one is short of 10 ps
 # under the flow constraints, and every net is routed again from its guide
 # (eco_route.tcl, section DETAILED ROUTE, says why). Every pin, the tiles'
-# inputs among them, is held to the cells' own 320 ps slew limit at SS: the
-# tile's view gives its inputs none, and R15e had 674 of them above it (R15f,
-# after the new route, 40 on nets that the repair had found under it). The
+# inputs among them, is repaired to the cells' own 320 ps slew limit at SS,
+# as estimated before the route: the tile's view gives its inputs none, and
+# R15e had 674 of them above it (R15f, after the new route, 40 on nets that
+# the repair had found under it). The
 # result is a flow variant of its own, finished and streamed by the flow as
 # the base run is, and it is the one that sign-off reads.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/vbus_decoder/eco
