@@ -172,7 +172,8 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own clock. Both clocks must run during a
-reset, and each reset must stay low for at least 32 ns. No order is
+reset, and each reset must stay low for at least 32 ns. Outside a reset
+either clock may stop. The link then waits until it runs again. No order is
 required. Either reset may come alone, and both may come together or overlap,
 since each is carried into the other domain and clears the link's FIFOs from
 both sides.

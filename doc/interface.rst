@@ -182,8 +182,8 @@ written into the queue at E\ :sub:`t+5`, and a dropped event shows as
 
 While ``out_valid`` is low, ``out_data``, ``out_uncorrectable`` and
 ``out_corrected`` hold the values of the last codeword. ``out_uncorrectable``
-and ``out_corrected`` are 0 after reset, ``out_data`` is unknown until the
-first codeword leaves.
+and ``out_corrected`` are 0 after reset. ``out_data`` is unknown after
+power-up until the first codeword leaves, and a reset leaves it unchanged.
 
 ``cfg_correct_en`` is sampled in the cycle in which the codeword is on the
 outputs' inputs (cycle t + 4). It is meant to change only while no codeword is
@@ -379,6 +379,8 @@ n + 6, and the fabric takes them at E\ :sub:`n+6`. The latency is six cycles
 for every beat, against the limit of 14. ``bond_valid`` may be high in every
 cycle, so the throughput is one beat per cycle. While ``l2_valid`` is low the
 data outputs hold the last beat, and ``l2_uncorrectable`` is 0 after reset.
+``l2_data`` is unknown after power-up until the first beat, and a core reset
+leaves it unchanged.
 
 Error counters
 ~~~~~~~~~~~~~~
@@ -471,10 +473,10 @@ The log holds 256 records of 64 bits.
      - S3, S2, S1, S0 from bit 31 down
 
 In each cycle the log writer grants one tile whose assembly register is full,
-round-robin, starting from the tile after the one granted last (tile 0 after
-reset). At the grant edge the record is written at address ``held`` and
-``held`` counts up, or, when 256 records are held, ``lost`` counts up
-(saturating at 65,535). The log keeps the first 256 records until it is
+round-robin, starting from the tile after the one granted last. After reset
+the search starts at tile 0. At the grant edge the record is written at
+address ``held`` and ``held`` counts up, or, when 256 records are held,
+``lost`` counts up (saturating at 65,535). The log keeps the first 256 records until it is
 cleared.
 
 Status counts
@@ -482,8 +484,10 @@ Status counts
 
 For each tile k the top counts, from the tile's outputs, codewords with
 ``out_corrected``, codewords with ``out_uncorrectable`` and cycles with
-``event_dropped``. The counts are 32 bits and saturate. They do not depend on
-the event queue or on management traffic.
+``event_dropped``. A codeword on ``l2_valid`` in cycle m is counted at
+E\ :sub:`m+1`, and a drop of its event at E\ :sub:`m+2`. The counts are 32
+bits and saturate. They do not depend on the event queue or on management
+traffic.
 
 Event rates
 ~~~~~~~~~~~
@@ -512,7 +516,8 @@ Both directions use 32-bit words with valid and ready on ``mgmt_clk``. A word
 is taken at an edge where valid and ready are both high. A packet is one or
 two request words, or one to three response words. Requests are answered in
 order. Once offered, ``mgmt_rsp_valid`` stays high with the same data until
-the word is taken, and only a management reset withdraws it.
+the word is taken, and only a management reset withdraws it. A request word
+that has not been taken may be changed or withdrawn.
 
 Requests
 ^^^^^^^^
@@ -541,8 +546,8 @@ Requests
      - bits 7:0 record index
      - 1
 
-Bits not listed are ignored. Any other opcode is a one-word request and gets
-a bad-request response.
+A request is taken with its last word. Bits not listed are ignored. Any
+other opcode is a one-word request and gets a bad-request response.
 
 Responses
 ^^^^^^^^^
@@ -576,11 +581,14 @@ Responses
 A bad-request or lost response has no data words. A request is bad when its
 opcode is unknown, its register address is not in the map, it writes a
 read-only register, its position is 36 or more, or its record index is not
-below ``held`` when the log is read.
+below ``held`` when the configuration unit takes the request up.
 
-Up to four requests may be outstanding. The link takes no request word while
-four are outstanding, while the request FIFO is full, or while either domain
-is in reset.
+Up to four requests may be outstanding. A request is outstanding from the
+edge that takes its last word to the edge that takes the last word of its
+response. The request FIFO holds four requests, so it never stops the link
+sooner than the limit of four. The link takes no request word while four are
+outstanding, or while either domain is in reset (apart from the window after
+a fall of ``core_rst_n`` given in `Resets`_).
 
 Registers
 ^^^^^^^^^
@@ -608,7 +616,9 @@ Registers
      - ``COMMAND``
      - WO
      -
-     - bit 0 clear counters, bit 1 clear log, bit 2 clear status counts; reads 0
+     - bit 0 clear counters, bit 1 clear log (``held`` and ``lost`` to 0),
+       bit 2 clear status counts. The clears of one write take effect at the
+       same edge. Reads 0
    * - 0x003
      - ``LOG_STATUS``
      - RO
@@ -662,8 +672,9 @@ Collisions
        every later one counts from 0, also one whose read was issued before
        E\ :sub:`x`
    * - log write and log read
-     - the write goes first; the read is issued in the first cycle with no
-       grant, so it waits at most 256 cycles
+     - the write goes first. The read is issued in the first cycle with no
+       log write (a grant while 256 records are held writes nothing), so it
+       waits at most 256 cycles
    * - clear of the log and a grant
      - a record granted at the clear's edge is discarded and counted nowhere
    * - clear of the status counts and an increment
@@ -685,6 +696,8 @@ clock by a two-flop synchronizer. In ``test_mode`` the synchronizers are
 bypassed. Both clocks must run during a reset, and each reset must stay low
 for at least 32 ns. That covers both synchronizers, the three flops that carry
 each domain's reset into the other and the handshake that clears the FIFOs.
+Outside a reset either clock may stop. The link then waits until it runs
+again.
 
 .. list-table::
    :header-rows: 1
@@ -699,13 +712,14 @@ each domain's reset into the other and the handshake that clears the FIFOs.
        domain every outstanding request, each of which gets a lost response
      - counter and log memories (unreadable until written again), a
        response already held in the management domain, a half-received
-       request word
+       request, which its data word then completes
    * - ``mgmt_rst_n``
      - the management domain, both FIFOs, the request being carried out in
        the configuration unit with its memory read and response
      - ``CONTROL``, counts, counter memories, log, everything in the tiles.
-       A request that the configuration unit takes up in the three core
-       cycles before the carried reset arrives may still take effect
+       A request taken up just before may still take effect, at the latest
+       at the fourth rising ``core_clk`` edge after ``mgmt_rst_n`` falls (the
+       fifth if the fall falls in the setup window of the first)
 
 The core domain's synchronized reset is registered once more before it
 reaches the tiles and the top's core registers, so every core register sees it
@@ -721,9 +735,17 @@ of the count that places the reserved read cycles.
 The link takes requests again when both domains are out of reset and the
 FIFO clear has ended: ``mgmt_req_ready`` rises no later than 16
 ``mgmt_clk`` cycles after the later release. While either domain is in reset
-``mgmt_req_ready`` is low, and after ``core_rst_n`` falls it is low from the
-second ``mgmt_clk`` edge on. A request taken before that gets a lost
-response. ``mgmt_rsp_valid`` is low while the management
-domain is in reset. A core reset alone does not touch a response that is
-already offered or held, so the fabric always gets whole packets. Lost
-responses follow it, one per outstanding request, before any newer response.
+``mgmt_req_ready`` is low, apart from a short window after ``core_rst_n``
+falls. After ``core_rst_n`` falls, ``mgmt_req_ready`` can still be high at the
+first and second ``mgmt_clk`` edges and is low after the second (the third if
+the fall meets the setup window of the first). A request taken at those edges
+is outstanding at the reset and gets a lost response. A core reset alone
+does not touch a response that is already offered or held, so the fabric
+always gets whole packets. Lost responses follow it, one per outstanding
+request, before any newer response.
+
+The management domain is in reset from the fall of ``mgmt_rst_n``, when
+``mgmt_req_ready`` and ``mgmt_rsp_valid`` go low at once, to the third rising
+``mgmt_clk`` edge after its rise (the fourth if the rise falls in the setup
+window of the first). ``mgmt_rsp_valid`` stays low while the domain is in
+reset.

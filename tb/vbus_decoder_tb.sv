@@ -1045,7 +1045,7 @@ module vbus_decoder_tb;
 
   // One request at a time, so that each response time is the request's own.
   // A counter read waits at most 16 cycles for a reserved cycle and a log read
-  // at most 256 for a cycle with no grant, on top of what a register read takes;
+  // at most 256 for a cycle with no log write, on top of what a register read takes;
   // two more core cycles cover the memory read and one mgmt cycle the phase of
   // the return crossing.
   task automatic bounded_reads(input int until_cycle, input int log_share);
