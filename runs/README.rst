@@ -250,7 +250,8 @@ Figures that rest on the memories' typical-only views are estimates.
    * - R16d
      - ``vbus_decoder``
      - 10f7d26
-     - placement, tree, global route; detailed route under way
+     - placement, tree, global route; lost in detailed route after
+       pass 0 when its machine was replaced, with its build folder
      - +18.1 (global route)
      - 0
      - +5.9

@@ -232,6 +232,7 @@ hold +5.9 ps at FF; after global route, with 732 more hold buffers, +18.1 ps
 at SS and +5.9 ps at FF, no overflow, 17.50% of the routing resources used.
 Its detailed route began at 00:28 UTC. Its first pass left 11,943
 violations, against R15's 11,856 and R16c's 22,129, which points to the
-crowded block as R16c's cause; the later passes had not ended when these
-notes were written. The ECO rounds, the top's sign-off and the project
-checks of the top follow it.
+crowded block as R16c's cause. The run did not end: the machine that ran
+it was replaced during the detailed route, and its build folder was lost
+with it. The later passes, the ECO rounds, the top's sign-off and the
+project checks of the top were not run and wait for a new rebuild.

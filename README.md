@@ -27,8 +27,9 @@ input, and with them R15f fails the sign-off electrical check (41 tile
 inputs over 320 ps of slew at SS, 9 at FF). **At this commit the top is
 therefore not signed off.** Its rebuild in R16 moves the configuration unit
 to the west end, which took four attempts to place without long detours or
-a crowded block (runs/closure.rst); the fourth, R16d, had not ended when
-this commit was made. Release 1.0 is not declared. The RTL is frozen at
+a crowded block (runs/closure.rst); the fourth, R16d, was lost in its
+detailed route when the machine that ran it was replaced, with its build
+folder. Release 1.0 is not declared. The RTL is frozen at
 bf780e1. Tile figures below come from R8 and R16 (equal), the top's from
 R15f unless marked.
 
@@ -52,7 +53,7 @@ R15f unless marked.
 | south band routing | no overflow | 0 overflow at the top's global route, 17.4% used | R15 |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.378% VDD, 0.345% VSS at its sustained power (R16); top 1.89% VDD, 2.01% VSS with the tiles at 5.19 mW (sign-off, estimates: the memories' views are typical only); the top at the tiles' sustained power is not yet measured | R8, R15f |
 | power | | tile 10.26 mW at TT under sustained traffic (R16) with clustered bond faults (5.19 mW over the whole workload bench); top 141.3 mW over its whole bench with the tiles at 5.19 mW each, 120.8 mW without the tiles over its 2,920 ns of traffic (sign-off, estimates: memory power from Liberty and the stated macro figures) | R8, R15f |
-| sign-off | SIGNOFF PASS at both levels | tile PASS, rebuilt from an empty folder and recorded with the sustained power; top PASS with the former tile views, FAIL (electrical: tile input slew) with the committed ones; flat timing of the top passes at SS and FF in both modes | R16 (tile), R15f |
+| sign-off | SIGNOFF PASS at both levels | tile PASS, rebuilt from an empty folder and recorded with the sustained power; top PASS with the former tile views, FAIL (electrical: tile input slew) with the committed ones, the one row in signoff/pending; flat timing of the top passes at SS and FF in both modes | R16 (tile), R15f |
 
 Cells: the tile has 14,607 cells after synthesis (13,949 logic cells, 3,421
 flops) and 16,913 after routing (R8). The plan estimated 25,000. The queue
@@ -134,8 +135,9 @@ Open:
   reached sign-off: three attempts were stopped at their cause (the
   configuration unit's move: zigzag wires after the repair, buffers kept by
   global placement, a crowded block of moved cells), each fixed in the flow,
-  and the fourth, R16d of commit 10f7d26, was in its routing stages when this
-  commit was made. It must still show that the new views, the unit's
+  and the fourth, R16d of commit 10f7d26, was lost after the first pass of its
+  detailed route when the machine that ran it was replaced. The rebuild of
+  the top must be started again from an empty build folder. It must still show that the new views, the unit's
   placement and the incremental ECO route give SIGNOFF PASS with no tile
   input over its limit, and that the flat timing, scan, four-state and
   floorplan checks pass on it. Until then the top's figures are R15f's.
