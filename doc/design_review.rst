@@ -8,8 +8,8 @@ now carries the fix. The last section adds what the runs showed later.
 
 Runs named ``test=...`` are runs of the tile bench (``rs_tile``) or of the
 top bench (``vbus_decoder``). They run in the bench check of CI and of the
-whole sign-off runs of the tile (R8) and the top (R15f), whose gate
-simulation repeats them on the synthesized and final netlists. The full flow
+whole sign-off runs of the tile and the top (R17), whose gate simulation
+repeats them on the synthesized and final netlists. The full flow
 has passed at both levels, so the rows that it covers name the run, as the
 run records give it.
 
@@ -65,7 +65,7 @@ First review
        0. There is no clearing walk, which would drop events after every
        reset.
      - ``signoff`` gatesim from three random starts and from all ones, on
-       the synthesized and final netlists (passed on R8 and R15f),
+       the synthesized and final netlists (passed at both levels on R17),
        ``vbus_decoder`` ``test=after_reset``
    * - DR-5
      - The configuration and status registers and the bypass tag sat behind
@@ -75,7 +75,7 @@ First review
      - A gated group that holds reset registers has the synchronized reset
        ORed into its enable. The plan lists the gated groups.
      - the four-state reset check on the RTL and the synthesized netlists
-       (passed in ``make signoff`` for R15f), ``rs_tile`` ``test=reset``,
+       (passed on R17), ``rs_tile`` ``test=reset``,
        ``vbus_decoder`` ``test=reset_core``, ``test=reset_mgmt``
    * - DR-6
      - The plan's own estimates (T2 at 450 ps, T5 at 650 ps) miss
@@ -86,7 +86,7 @@ First review
        register-to-register constraint that only the tile flow reads. The
        sign-off SDC stays at 1.0 ns.
      - the stage-balance script on the routed tile, in ``make signoff``
-       (R8: T2 to T5 at most 39.4 ps behind the worst path), seen to fail
+       (R17: T2 to T5 at most 39.4 ps behind the worst path), seen to fail
        on a bad input
    * - DR-7
      - A die 110 um tall left 15 um for the north band, which had to carry
@@ -96,9 +96,9 @@ First review
      - The event port carries one corrected symbol per 16-bit transfer, so
        the north band needs about 152 wires. The south band is budgeted on
        M2, M4 and M6 at about 55 um, and the top is about 1,030 x 122 um.
-     - the top's global route (R15: no overflow, 17.36% of the capacity)
-       and the south band's congestion report after placement (0 of
-       133,476 gcells overflowed, printed by ``make signoff`` for R15f). The die came out at 899.4 x 115.3 um (R15f).
+     - the top's global route (R17: no overflow, 17.76% of the capacity)
+       and the south band's congestion report after placement (R17: 0 of
+       133,476 gcells overflowed). The die came out at 899.4 x 115.3 um.
    * - DR-8
      - An uncorrectable record needs S0 to S3 at T5, but only S0 and S1 were
        carried past T3, so the record could not be formed.
@@ -106,7 +106,7 @@ First review
      - All four syndromes travel to T5. Their extra sinks count toward
        requirement 5.
      - ``vbus_decoder`` ``test=log``, the sink-pin script in ``make
-       signoff`` (R8: 21, limit 24, where R6 had 25 and failed)
+       signoff`` (R17: 21, limit 24, where R6 had 25 and failed)
    * - DR-9
      - Events were dropped inside the tile and no port said so, so the top's
        dropped and corrected counts went wrong exactly when drops occurred.
@@ -129,7 +129,7 @@ First review
      - medium
      - Power bonds are modeled on a 20 um grid for each rail, and the limit
        is split as 0.5% in the tile and 2.5% at the top.
-     - ``signoff`` ir: tile 0.378% at its sustained power (R16, R17), top
+     - ``signoff`` ir: tile 0.378% at its sustained power, top
        1.87% on VDD and 2.01% on VSS at the sustained power (R17),
        estimates since the memories have typical views only. The top's grid
        was changed for R13's 7.5%, and its M5 straps for the south band's
@@ -139,7 +139,7 @@ First review
      - medium
      - The tile core is about 104 x 52 um, re-derived after the first
        synthesis, and the row length, band lengths and pin pitches follow.
-     - the tile's floorplan check in CI and in ``make signoff``: on R8
+     - the tile's floorplan check in CI and in ``make signoff``: on R17
        62.2% before placement and 64.5% placed (limit 75%), core
        90.3 x 45.1 um. It was seen to fail on a bad input.
 
@@ -178,7 +178,7 @@ clock domains meet.
        stays low for at least 32 ns.
      - ``vbus_decoder`` ``test=reset_core``, ``test=reset_mgmt``,
        ``test=reset_both``, ``signoff`` crossings (structure only, passed
-       on R15f)
+       on R17)
    * - SR-3
      - A core reset cleared the response path while a response word was
        offered. The word was withdrawn, which only a management reset may
@@ -207,16 +207,17 @@ clock domains meet.
        per-corner insertion delay budget for integration. Short early
        branches for the boundary registers are planned with the clock tree.
      - ``signoff --early`` sdc on both levels (CI), ``signoff`` clocks:
-       port registers within 6.7 ps of the mean in the tile (R8), within
-       47.8 ps on ``core_clk`` (limit 50) and 5.3 ps on ``mgmt_clk`` (limit
-       100) at the top (R15f). The means at each corner are in the
+       port registers within 6.7 ps of the mean in the tile, within
+       47.3 ps on ``core_clk`` (limit 50) and 11.2 ps on ``mgmt_clk`` (limit
+       100) at the top (R17). The means at each corner are in the
        integration notes, section Clocks.
 
 Found in the runs
 -----------------
 
 The top's runs R15e and R15f showed two more weaknesses, both where the top
-sees a tile only through its timing view. FR-2 is open.
+sees a tile only through its timing view. Both are fixed, and R17 passes
+the checks that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -239,10 +240,10 @@ sees a tile only through its timing view. FR-2 is open.
      - Flat timing of the top with the eight routed tiles, at SS and FF in
        both modes, is the timing gate at the top, and ``make signoff`` runs
        it beside sign-off. The views alone do not gate the top.
-     - ``make flat-timing`` on R15f: setup +14.3 ps at SS (top to tile
-       +61.5 ps), hold +5.8 ps at FF. Its rule for drivers without a load
-       was seen to fail on a bad input. At R15f's ten slowest tile inputs the
-       views were 38 to 56 ps optimistic for setup at SS against flat timing,
+     - ``make flat-timing`` on R17: setup +0.6 ps at SS (top to tile),
+       hold +6.7 ps at FF. Its rule for drivers without a load was seen to
+       fail on a bad input. At R15f's ten slowest tile inputs the views were
+       38 to 56 ps optimistic for setup at SS against flat timing,
        and ``write_timing_model`` writes no transition-dependent checks (run
        record, Closure, section Scalar input constraints).
    * - FR-2
@@ -260,5 +261,5 @@ sees a tile only through its timing view. FR-2 is open.
        inside the tile adds. The top's repair and the sign-off electrical
        check then see these pins.
      - the sign-off electrical check with these views, which fails R15f on
-       41 tile inputs at SS and 9 at FF. Open until the clean rebuild R16
-       passes it.
+       41 tile inputs at SS and 9 at FF, and passes R17 with every tile
+       input within its limit at every corner.

@@ -8,15 +8,16 @@ under the tile row, corrected data leave on the north edge above their tiles,
 and the management link, the resets and the test pins enter on the west edge.
 The block uses M1 to M7 for signals and M8 and M9 for its own power mesh.
 
-The figures below come from the top's run R15f and the tile's run R8, from
-their run records (Top full pass, Tile first full pass) and their sign-off
-reports. The next rebuild will refresh them, so we keep them in the tables
-and name the run in each.
+The figures below come from run R17, which rebuilt both levels from an
+empty build folder at commit 603ad6a, from its run record (Closure of the
+slow tile inputs and the clean rebuild, section The rebuild at sustained
+power) and from its sign-off reports. The tile came out of R17 as it did of
+R8. A figure that R17 did not measure names the run that did.
 
 Outline and pins
 ----------------
 
-The die of R15f is 899.37 x 115.29 um, with its origin at the south-west
+The die is 899.37 x 115.29 um, with its origin at the south-west
 corner and the core 1.08 um inside each edge. Every signal pin stands on the
 die edge. The spans are pin centers in um.
 
@@ -27,7 +28,7 @@ die edge. The spans are pin centers in um.
      - pins
      - edge
      - layer
-     - span (R15f)
+     - span
    * - ``bond_data``, ``bond_valid``
      - 2,305
      - south
@@ -82,15 +83,15 @@ Clocks
 relation between them. Each clock has its own tree inside the block. The port
 budgets count from the mean arrival of the clock at the block's own
 registers, so the chip must know that arrival at each corner. The sign-off
-clock check of R15f measured it from the clock pin, with the pin driven as in
+clock check of R17 measured it from the clock pin, with the pin driven as in
 the constraints:
 
 ======  =================  =================  ===========================
 corner  ``core_clk`` mean  ``mgmt_clk`` mean  port registers from the mean
 ======  =================  =================  ===========================
-SS      510 ps             146 ps             47.8 ps / 5.3 ps
-TT      384 ps             105 ps             37.4 ps / 3.9 ps
-FF      316 ps             83 ps              29.9 ps / 3.3 ps
+SS      495 ps             146 ps             47.3 ps / 11.2 ps
+TT      371 ps             105 ps             38.6 ps / 8.4 ps
+FF      304 ps             83 ps              32.8 ps / 6.9 ps
 ======  =================  =================  ===========================
 
 The last column gives the worst port register of ``core_clk`` and of
@@ -107,7 +108,8 @@ mean above is charged to the port budgets.
 
 The ``l2_`` outputs leave the tiles' output registers. Each tile's clock pin
 is aimed at the mean of the top's registers less the tile's own insertion
-delay (225 ps at SS, R8), so those registers switch near the mean too.
+delay (225 ps at SS, 129 ps at FF), so those registers switch near the mean
+too.
 
 Port budgets
 ------------
@@ -224,9 +226,8 @@ takes the supply as ideal at one point every 20 um along each M9 strap, the
 first 10 um from its south end (y = 11.07 to 111.07 um), where the power bonds
 above the block are to stand. That is 270 points on each rail, and the
 chip's bonds must feed at least these points for the figures below to hold.
-R15f's analysis still lacked the six points of the ``VDD`` strap at
-x = 895.28 um. The drop in the chip's grid and in the bonds themselves is not
-in the figures.
+The drop in the chip's grid and in the bonds themselves is not in the
+figures.
 
 Static IR drop is limited to 3% per rail, split as 0.5% in the tile and 2.5%
 at the top, because the two drops add.
@@ -234,8 +235,8 @@ at the top, because the two drops add.
 =====  =======  =====================================  ======
 level  limit    static drop                            run
 =====  =======  =====================================  ======
-tile   0.5%     0.378% on ``VDD`` (2.6 mV) at its      R16,
-                sustained power                        R17
+tile   0.5%     0.378% on ``VDD`` (2.6 mV) at its      R17
+                sustained power
 top    2.5%     1.87% on ``VDD`` (13.1 mV), 2.01% on   R17
                 ``VSS`` (14.1 mV), both at counter
                 memories
@@ -251,7 +252,7 @@ Scan
 ----
 
 The block has full scan in nine chains, each on one clock. Shift runs at
-100 MHz on both clocks. The scan flush of R15f's final netlist shifted
+100 MHz on both clocks. The scan flush of R17's final netlist shifted
 through every chain:
 
 ======  ============  ======================================  ===========  =========
@@ -302,35 +303,42 @@ Known limits
 
 - The memories are the kit's ``fakeregfile_128x64`` and ``fakeram_256x64``.
   They have typical timing views only, so their cell delays carry 10% of
-  derate, and every figure that rests on them is an estimate. The worst
-  setup path of R15f at SS (+14.3 ps) ends at a counter memory's write data.
-  The kit gives neither memory a layout, so the GDS holds them as empty
-  cells and sign-off takes them as their LEF pins.
+  derate, and every figure that rests on them is an estimate. At SS the
+  worst setup path into a memory ends at the log memory's write data
+  (+14.5 ps in R17); the block's worst (+10.2 ps) ends in the configuration
+  unit and passes no memory. The kit gives neither memory a layout, so the
+  GDS holds them as empty cells and sign-off takes them as their LEF pins.
 - The top's IR drop and power are estimates, as above.
 - The tile's Liberty gives each input a scalar setup and hold constraint,
   which ``write_timing_model`` evaluates at an ideal edge and without the
-  derates. At R15f's slowest tile inputs the top's own timing is therefore
-  38 to 56 ps optimistic for setup at SS, and about 20 ps optimistic for hold
-  on the clock side. The timing gate at the top is flat timing with the eight
-  routed tiles and their parasitics, and the views alone are not. On R15f
-  flat timing passes at SS and FF in both modes (setup +14.3 ps at SS, hold
-  +5.8 ps at FF). An integrator who times the block from its Liberty alone
-  must keep these margins.
+  derates. Measured at the ten slowest tile inputs of run R15f at SS, the
+  top's own timing through the views was 38 to 56 ps optimistic for setup,
+  and about 20 ps optimistic for hold on the clock side; FF and the shift
+  mode were not measured. The timing gate at the top is flat timing with the
+  eight routed tiles and their parasitics, and the views alone are not. On
+  R17 flat timing passes at SS and FF in both modes with setup +0.6 ps at SS
+  (a path from the top into a tile) and hold +6.7 ps at FF, while the
+  sign-off run through the views gives setup +10.2 ps at SS and hold
+  +10.1 ps at FF. An integrator who times the block from its Liberty alone
+  reads these larger margins; the flat ones are the block's.
 - Each data input of both levels' Liberty carries a transition limit, taken
   from the cell pins it drives inside (316 to 320 ps for the tile). Inputs
-  that drive nothing (``mgmt_req_data[27:12]``) have none. R15f was built
-  before the tile's views had these limits and has 40 tile inputs above
-  them at SS (worst 501 ps), which sign-off now reports.
+  that drive nothing (``mgmt_req_data[27:12]``) have none. On R17 no pin of
+  the top, tile inputs included, is above its limit at any corner; the
+  electrical check's worst pin has 288 ps at SS against 320 ps.
 - The sign-off DRC deck ran on 216 of the die's 1,080 windows. The kit has no
   LVS deck, so LVS traced the GDS's metal and vias to the cells' pins. At the
   top the tiles were traced to their pins only, and each tile's inside was
-  traced in its own sign-off (R8).
+  traced in its own sign-off.
 - Only shifting was checked on the netlist (the scan flush). No capture
   patterns were generated, and the benches do not exercise ``test_mode`` or
   scan.
-- ``make signoff`` has not yet rebuilt both levels from synthesis in one
-  run. The run behind R15f kept stages that earlier runs had built. The
-  clean rebuild R16 is under way.
+- R17 rebuilt both levels from synthesis in an empty build folder, but with
+  the targets that ``make signoff`` runs invoked one after another (the
+  tile's stages and views, its sign-off, the top's stages and ECO rounds, the
+  top's sign-off and the project checks), not as the single ``make signoff``
+  command. The hand-off views of R17 have not been written (``make
+  handoff``), and ``signoff run --release`` has not been run on it.
 
 Rebuilding
 ----------
@@ -345,5 +353,5 @@ Three targets rebuild the delivery from the repository:
 - ``make handoff`` writes the views above from the final databases.
 - ``make release`` runs ``make signoff`` and then ``make handoff``.
 
-After a rebuild, the figures in this note are taken again from the new run's
-record.
+After a rebuild, every figure in this note is taken again from the new
+run's record.

@@ -331,23 +331,14 @@ Port budgets count from the mean clock arrival at the port registers (the
 feeders, the tile output registers behind ``l2_``, and the management link's
 port registers). The chip-level clock is therefore balanced to the block's
 mean insertion delay at those registers, and integration must know that
-figure at each corner. The sign-off clock check of R15 measured it:
-
-======  ===========================  ===========================
-corner  ``core_clk`` at the port     ``mgmt_clk`` at the port
-        registers (mean)             registers (mean)
-======  ===========================  ===========================
-SS      510 ps                       147 ps
-TT      384 ps                       106 ps
-FF      316 ps                       83 ps
-======  ===========================  ===========================
-
-The feeders' arrivals stay within 49 ps of the mean at SS and 32 ps at FF
-(the check's limit is 50 ps). The memories' views are typical only, so the
-figures for the memory branches at SS and FF are estimates; the port
-registers are standard cells. The plan's first estimates were 300 ps at SS
-and 150 ps at FF; the spine, the five regions and the tiles' balance took
-the rest.
+figure at each corner. The sign-off clock check measures it, and the
+integration notes, section Clocks, give it at each corner with the worst
+port register's distance from the mean (the check's limit is 50 ps on
+``core_clk``). The memories' views are typical only, so the figures for the
+memory branches at SS and FF are estimates; the port registers are standard
+cells. The plan's first estimates were 300 ps at SS and 150 ps at FF; the
+spine, the five regions and the tiles' balance account for the
+difference.
 
 Resets
 ------
@@ -627,7 +618,7 @@ Known gaps of the benches, from their runs and from reading them:
 - The RTL benches start from Verilator's initial values. Random start states
   are left to the sign-off command's gate simulation, which repeats every run
   on the synthesized and final netlists from three random starts and from all
-  ones (passed on R8 and R15f).
+  ones (passed at both levels on R17).
 - Not exercised: the wrap of the 29-bit beat index, a log or status clear
   meeting a grant in mid-traffic, a register write taken up in the three core
   cycles before a carried management reset, ``test_mode`` and scan.
@@ -671,14 +662,16 @@ Risks
   501 ps). The tile's views now give every data input a transition limit,
   the tightest limit of the cell pins it drives less the slew of its own
   wire inside the tile (316 to 320 ps), so the top's repair and the sign-off
-  electrical check judge these pins. With these views, sign-off fails R15f on
-  41 tile inputs at SS and 9 at FF.
+  electrical check judge these pins. With these views sign-off failed R15f
+  on 41 tile inputs at SS and 9 at FF, and passes R17 with none over.
 - The views' input constraints. ``write_timing_model`` evaluates each input
   check once, with an ideal edge at the port and without the derates, and
-  writes it as a scalar. At R15f's ten slowest tile inputs at SS this makes
+  writes it as a scalar. At R15f's ten slowest tile inputs at SS this made
   the top's own timing 38 to 56 ps optimistic for setup, almost all of it
   the input buffer's delay at the slow edge, and about 20 ps optimistic for
   hold on the clock side. The tool writes no transition-dependent checks, so
   flat timing of the routed top with the routed tiles and their parasitics
   stays the gate for paths across the tile boundary, and the views serve
-  the top's implementation and sign-off run.
+  the top's implementation and sign-off run. On R17 flat timing passes by
+  0.6 ps at SS on a path from the top into a tile, where the sign-off run
+  through the views reads +10.2 ps.

@@ -21,7 +21,7 @@ the tile and of the top (SIGNOFF PASS at both, recorded in
 runs/signoff.csv), and every project check passed on it: flat timing of the
 top with the routed tiles, the scan flush of all nine chains, the four-state
 reset check, the floorplan checks and the requirement targets. The tile came
-out as in R8 and R16, with the same figures. Release 1.0 is not declared:
+out as in R8, with the same figures. Release 1.0 is not declared:
 the hand-off views of R17 have not been written and `signoff run --release`
 has not been run. The RTL is frozen at bf780e1. Figures below come from R17
 unless marked, and those that rest on the memories' typical-only views are
@@ -31,31 +31,32 @@ estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | tile +33.8 ps (sign-off, extracted); top +10.2 ps (sign-off); flat +0.6 ps (top to tile) | R8, R17, R17 |
-| hold | met at every corner | tile +7.8 ps at FF (sign-off); top +10.1 ps at FF in both modes (sign-off); flat +6.7 ps at FF | R8, R17 |
-| management clock | 500 MHz, asynchronous | constrained; crossings bounded | R3 |
+| core clock, setup at SS | 1.0 GHz | tile +33.8 ps (sign-off, extracted); top +10.2 ps (sign-off); flat +0.6 ps (top to tile) | R17 |
+| hold | met at every corner | tile +7.8 ps at FF (sign-off); top +10.1 ps at FF in both modes (sign-off); flat +6.7 ps at FF | R17 |
+| management clock | 500 MHz, asynchronous | constrained; the sign-off crossings check passes (377 crossings) | R17 |
 | throughput | one beat per cycle | 1.0000 beats per cycle over 2,933 beats of sustained traffic with clustered bond faults, on the RTL and on the final netlist (seeds 1 to 3 and all ones); the power activity is that final-netlist run (runs/workload.rst) | R17 sign-off: bench and gatesim final, test=workload |
 | latency | at most 14 cycles, the same for every codeword | 6 cycles, spread 0, on the RTL and the final netlist | R17 sign-off, test=workload; every top bench run |
-| results against the reference model | bit-exact | every cycle of 12 top and 5 tile runs; under the sustained workload all 288 counter words, 24 status counts and 136 log records equal the model's, on the RTL and the final netlist | bench, gatesim (R8, R17 sign-off) |
-| stage balance (requirement 4) | within 150 ps of the tile's worst path | T2 39.4, T3 17.9, T4 10.5, T5 10.3 ps behind | R8 (routed) |
-| sink pins of syndrome and locator registers (requirement 5) | at most 24 | 21 (R6 had 25 and failed) | R8 (routed) |
-| SLVT share | at most 35% per level | tile 3.6%, top 9.9% of its own cells (4,972 of 50,127) | R8, R17 |
-| tile outline | 2:1 at 62% starting utilization | 90.3 x 45.1 um, 69.0% before fill | R8 |
-| tile clock | sign-off clock check | insertion 225 ps SS, 129 ps FF; skew 51.6 ps; slew 23.2 ps | R8 |
+| results against the reference model | bit-exact | every cycle of 12 top and 5 tile runs; under the sustained workload all 288 counter words, 24 status counts and 136 log records equal the model's, on the RTL and the final netlist | bench, gatesim (R17 sign-off of both levels) |
+| stage balance (requirement 4) | within 150 ps of the tile's worst path | T2 39.4, T3 17.9, T4 10.5, T5 10.3 ps behind | R17 (routed) |
+| sink pins of syndrome and locator registers (requirement 5) | at most 24 | 21 (R6 had 25 and failed) | R17 (routed) |
+| SLVT share | at most 35% per level | tile 3.6%, top 9.9% of its own cells (4,972 of 50,127) | R17 |
+| tile outline | 2:1 at 62% starting utilization | 90.3 x 45.1 um, 69.0% before fill | R17 |
+| tile clock | sign-off clock check | insertion 225 ps SS, 129 ps FF; skew 51.6 ps; slew 23.2 ps | R17 |
 | top clock | sign-off clock check | core_clk at the port registers 495 ps SS, 304 ps FF (mean); port registers within 47.3 ps of the mean; clock slew 38.7 ps at TT (limit 60) | R17 |
-| top channels | at most 10 um | 5.4 um | R3 |
+| top channels | at most 10 um | 5.38 to 5.43 um | R17 |
 | south band routing | no overflow | 0 overflow at the top's global route, 17.76% used | R17 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.378% VDD, 0.345% VSS at its sustained power; top 1.87% VDD (13.1 mV), 2.01% VSS (14.1 mV), both at counter memories, with the tiles at their sustained 10.26 mW and the power over the workload's traffic; 9.0 mV at most on VSS in the south band (sign-off, estimates: the memories' views are typical only) | R16, R17 |
-| power | | tile 10.26 mW at TT under sustained traffic with clustered bond faults; top 203.2 mW over its 2,920 ns of traffic with the tiles at 10.26 mW each (sign-off, estimates: memory power from Liberty and the stated macro figures) | R16, R17 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.378% VDD, 0.345% VSS at its sustained power; top 1.87% VDD (13.1 mV), 2.01% VSS (14.1 mV), both at counter memories, with the tiles at their sustained 10.26 mW and the power over the workload's traffic; 9.0 mV at most on VSS in the south band (sign-off, estimates: the memories' views are typical only) | R17 |
+| power | | tile 10.26 mW at TT under sustained traffic with clustered bond faults; top 203.2 mW over its 2,920 ns of traffic with the tiles at 10.26 mW each (sign-off, estimates: memory power from Liberty and the stated macro figures) | R17 |
 | sign-off | SIGNOFF PASS at both levels | tile PASS and top PASS, both rebuilt from an empty build folder and recorded in runs/signoff.csv; signoff/pending is empty; flat timing of the top passes at SS and FF in both modes | R17 |
 
 Cells: the tile has 14,607 cells after synthesis (13,949 logic cells, 3,421
-flops) and 16,913 after routing (R8). The plan estimated 25,000. The queue
+flops) and 16,913 after routing. The plan estimated 25,000. The queue
 was set to the largest allowed depth of 24 entries, and the planned size is
-corrected to the synthesized one rather than padded. The top's own logic is
-about 19,400 cells after synthesis and 32,471 after placement with the
-feeder rows' buffers (R3). So about 168,000 cells are placed in all, against
-the 216,000 first estimated.
+corrected to the synthesized one rather than padded. The top has 28,370
+cells of its own after synthesis (26,606 logic cells) and 50,662 placed
+after routing, with the feeder rows' buffers, the clock trees and the
+repairs. So about 186,000 cells are placed in all, against the 216,000
+first estimated (R17, as the sign-off command counts them).
 
 ## What is closed and what is open
 
@@ -68,10 +69,10 @@ Closed:
 - The RTL of both levels at full size, with the testbenches, which pass
   design, bench, coverage and mutants at both levels. The RTL is frozen at
   commit bf780e1 (doc/plan.rst, section RTL freeze).
-- The tile, signed off at 1.0 GHz (R8, again in R16 and R17): routed with no
-  violation, GDS, and every check of the sign-off command passed. Its project checks pass on the
-  routed tile: stage balance, sink pins, SLVT share and the scan flush of its
-  four chains.
+- The tile, signed off at 1.0 GHz (R17, with the same figures as R8):
+  routed with no violation, GDS, and every check of the sign-off command
+  passed. Its project checks pass on the routed tile: stage balance, sink
+  pins, SLVT share and the scan flush of its four chains.
 - The tile's surviving mutant is proved equivalent
   (`scripts/prove_mutant_key_equation`, run in CI). The top's surviving
   mutant, an inverted write clock of one counter memory, is proved to change
@@ -83,15 +84,15 @@ Closed:
   of the sign-off command passed. Flat timing with the routed tiles passes at
   SS and FF in both modes, the four-state reset check passes, and the
   floorplan check passes every item.
-- The top's scan flush on R13's, R15's, R15e's, R15f's and R17's final
-  netlists: 9 chains, 33,064 flops with the tiles'.
+- The top's scan flush on R17's final netlist: 9 chains, 33,064 flops with
+  the tiles'.
 - Tile input slew at its cause: the tile's views carry a transition limit on
   every data input at each corner, the tightest limit of the cell pins that
-  the input drives less its own wire's slew (316.1 to 319.9 ps on R8), so
+  the input drives less its own wire's slew (316.1 to 319.9 ps on R17), so
   that the top's repair and the sign-off electrical check both judge the
-  tile pins. On R15f that check failed where it had passed (41 pins at SS,
-  worst 500.8 ps), as it should; on R17 no tile input is over its limit
-  (runs/closure.rst).
+  tile pins. On R17 no tile input is over its limit. The check was seen to
+  fail on R15f, built before the limits (41 pins at SS, worst 500.8 ps;
+  runs/closure.rst).
 - The views' scalar input constraints: `write_timing_model` has no option
   for transition tables, and on R15f's ten slowest tile inputs the view was
   38 to 56 ps optimistic for setup against flat timing. Flat timing of the
