@@ -337,8 +337,9 @@ Known limits
   the targets that ``make signoff`` runs invoked one after another (the
   tile's stages and views, its sign-off, the top's stages and ECO rounds, the
   top's sign-off and the project checks), not as the single ``make signoff``
-  command. The hand-off views of R17 have not been written (``make
-  handoff``), and ``signoff run --release`` has not been run on it.
+  command. Its hand-off views were written at commit 94657ed by ``make
+  handoff`` from a clean tree, and ``signoff run --release`` passed at both
+  levels on the same databases.
 
 Rebuilding
 ----------

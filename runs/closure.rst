@@ -299,3 +299,29 @@ SS and FF in both modes, setup by 0.6 ps at SS on a path from the top into
 a tile and hold by 6.7 ps at FF; the scan flush of all nine chains, the
 four-state reset check, both floorplan checks and the requirement targets
 pass as well.
+
+Release 1.0 (R17)
+-----------------
+
+At commit 94657ed, whose flow inputs are those of 603ad6a, on R17's
+databases with a clean tree:
+
+- ``make handoff`` (09:34 to 09:48 UTC) wrote the views of both levels, 106 s
+  for the tile and 416 s for the top, and ``scripts/check_handoff`` passed
+  every item; both manifests give commit 94657ed and a clean tree::
+
+      PASS  vbus_decoder  manifest   12 files match, commit 94657ed950eb, tree clean
+      PASS  vbus_decoder  link       vbus_decoder.v: 50679 instances, each with Liberty; 16 ports unused
+      PASS  vbus_decoder  sdc_func   read on the netlist at ss, slack 10.2 setup 29.9 hold (not judged here)
+      handoff check: PASS
+
+- ``signoff run signoff/rs_tile.toml -j 6 --release`` (09:36 to 09:46 UTC),
+  then ``signoff run signoff/vbus_decoder.toml -j 8 --release`` (09:46 to
+  10:27 UTC)::
+
+      SIGNOFF PASS rs_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+      SIGNOFF PASS vbus_decoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  The top's levels check passed on the tile's report of the run before it.
+  Both runs' figures equal R17's recorded ones (record passed 14 and 18
+  items), and neither was run with ``--record``.

@@ -21,9 +21,10 @@ the tile and of the top (SIGNOFF PASS at both, recorded in
 runs/signoff.csv), and every project check passed on it: flat timing of the
 top with the routed tiles, the scan flush of all nine chains, the four-state
 reset check, the floorplan checks and the requirement targets. The tile came
-out as in R8, with the same figures. Release 1.0 is not declared:
-the hand-off views of R17 have not been written and `signoff run --release`
-has not been run. The RTL is frozen at bf780e1. Figures below come from R17
+out as in R8, with the same figures. Release 1.0 is R17 at commit
+94657ed: `signoff run --release` gave SIGNOFF PASS at both levels, and
+`make handoff` wrote the hand-off views of both levels from a clean tree
+and read them back. The RTL is frozen at bf780e1. Figures below come from R17
 unless marked, and those that rest on the memories' typical-only views are
 estimates.
 
@@ -47,7 +48,7 @@ estimates.
 | south band routing | no overflow | 0 overflow at the top's global route, 17.76% used | R17 |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.378% VDD, 0.345% VSS at its sustained power; top 1.87% VDD (13.1 mV), 2.01% VSS (14.1 mV), both at counter memories, with the tiles at their sustained 10.26 mW and the power over the workload's traffic; 9.0 mV at most on VSS in the south band (sign-off, estimates: the memories' views are typical only) | R17 |
 | power | | tile 10.26 mW at TT under sustained traffic with clustered bond faults; top 203.2 mW over its 2,920 ns of traffic with the tiles at 10.26 mW each (sign-off, estimates: memory power from Liberty and the stated macro figures) | R17 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS and top PASS, both rebuilt from an empty build folder and recorded in runs/signoff.csv; signoff/pending is empty; flat timing of the top passes at SS and FF in both modes | R17 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS and top PASS, both rebuilt from an empty build folder and recorded in runs/signoff.csv, and again with `--release` at 94657ed; signoff/pending is empty; flat timing of the top passes at SS and FF in both modes | R17 |
 
 Cells: the tile has 14,607 cells after synthesis (13,949 logic cells, 3,421
 flops) and 16,913 after routing. The plan estimated 25,000. The queue
@@ -55,8 +56,8 @@ was set to the largest allowed depth of 24 entries, and the planned size is
 corrected to the synthesized one rather than padded. The top has 28,370
 cells of its own after synthesis (26,606 logic cells) and 50,662 placed
 after routing, with the feeder rows' buffers, the clock trees and the
-repairs. So about 186,000 cells are placed in all, against the 216,000
-first estimated (R17, as the sign-off command counts them).
+repairs (R17). So about 186,000 cells are placed in all (eight tiles of
+16,913 and the top's 50,662), against the 216,000 first estimated.
 
 ## What is closed and what is open
 
@@ -119,7 +120,8 @@ Closed:
   LEF, Liberty at SS, TT and FF, routed and LVS netlists, SPEF per corner,
   SDC per mode, a manifest) and `scripts/check_handoff` reads them back; on
   R8 and R15f it passed and failed on a dropped LEF pin and a renamed
-  Liberty cell. `make release` runs `make signoff` and then `make handoff`.
+  Liberty cell, and on R17 at 94657ed it passed. `make release` runs
+  `make signoff` and then `make handoff`.
 - The sign-off power windows: the tile's power comes from its sustained
   run with clustered bond faults, the top's from its 2,920 ns of traffic
   (runs/workload.rst).
@@ -131,9 +133,10 @@ Closed:
 
 Open:
 
-- Release 1.0 is not declared: it needs the hand-off views of R17
-  (`make handoff`) and `signoff run --release`, neither of which has been
-  run on R17.
+- R17 ran the targets of `make signoff` one after another (the tile's
+  stages and views, its sign-off, the top's stages and ECO rounds, the top's
+  sign-off, the project checks), not as the single `make signoff` or
+  `make release` command.
 - Flat timing of R17 at SS passes by 0.6 ps on a path from the top into a
   tile; the sign-off run, which times the tiles by their views, reads more
   (table above). A change of the top's placement or of the tile can turn
