@@ -274,7 +274,9 @@ Figures that rest on the memories' typical-only views are estimates.
      - 603ad6a
      - rebuild from an empty build folder with M5 straps of each rail
        every 5.4 um; placement, tree, routes, two ECO rounds, GDS; whole
-       sign-off with ``--record``, SIGNOFF PASS; every project check passed
+       sign-off with ``--record``, SIGNOFF PASS; every project check passed;
+       at 94657ed the hand-off views and ``signoff run --release`` at both
+       levels, SIGNOFF PASS (Release 1.0)
      - +10.2 (sign-off); +0.6 (flat)
      - 0 (sign-off)
      - +10.1 (sign-off, FF); +6.7 (flat, FF)
@@ -290,4 +292,4 @@ The records:
 - R6 and R8, `the tile's full passes <tile_full_pass.rst>`_
 - R7, `the top's clock tree <top_clock_tree.rst>`_
 - R9 to R15, R15e and R15f, `the top's full pass <top_full_pass.rst>`_
-- R16, R16a to R16d and R17, `closure and the clean rebuild <closure.rst>`_
+- R16, R16a to R16d, R17 and Release 1.0, `closure and the clean rebuild <closure.rst>`_
